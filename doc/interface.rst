@@ -1,0 +1,387 @@
+Grosseto-TLB interface
+======================
+
+Grosseto-TLB translates the GPU's virtual pages to physical pages for every L1 TLB. Requests arrive on four request ports, are looked up in eight banks of 1,024 entries, and are answered on four response ports. A miss is walked through a four-level page table that is read over an AXI4 read master. A command port invalidates entries and rebinds a VMID to a new page-table base, and a 16-bit register ring carries configuration and status. This document gives what is seen at the ports and registers. Sizes and pipeline stages are derived in the Grosseto-TLB plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 869 ps (1.15 GHz). Every port except the ring is synchronous to its rising edge.
+   * - ``ring_clk``
+     - Register ring clock, 10 ns, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low, synchronous to ``clk``. It must stay low for at least 16 ``clk`` cycles.
+   * - ``ring_rst_n``
+     - Ring reset, active low, synchronous to ``ring_clk``. It must stay low for at least 8 ``ring_clk`` cycles.
+
+Each reset is synchronised in its own domain by two flip-flops and then distributed through two register stages, so the logic enters reset 4 cycles after the reset input falls and leaves it 4 cycles after the input rises. The reset also opens every clock gate. The 16-cycle minimum of ``rst_n`` is the 4 cycles that the reset takes to reach the AXI master, plus up to 11 cycles of the memory hub's own reset latency, plus one cycle. The memory hub must be reset by the same ``rst_n``, so that no read issued before a core reset returns after it.
+
+Core reset alone (``rst_n``)
+  Every core register is cleared, every walk is abandoned, and every request not yet answered is dropped without a response. ``axi_arvalid`` is low from the first cycle of the internal reset. The configuration registers live in the ring domain and keep their values. After the reset ends, the core clears every TLB entry, every walk-cache entry and every VMID binding by an initial sweep of 256 cycles, and loads its copy of the configuration over the ring domain's handshake. ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low until both have finished. The status counters restart from zero.
+
+Ring reset alone (``ring_rst_n``)
+  The configuration registers return to their reset values, and a configuration load is started after the reset ends, so the core's copy takes the reset values too. Words on the ring during the reset are dropped. The core keeps running, and its ports stay open. Until the new load completes, the core works with the configuration it had.
+
+Both resets together
+  The core waits for the first configuration load after its own reset, so its ports open only after the ring has left reset as well.
+
+Request ports
+-------------
+
+There are four request ports (P = 0 to 3), each a valid and ready handshake. A request is accepted in a cycle where ``reqP_valid`` and ``reqP_ready`` are both high. ``reqP_ready`` is driven straight from a register, so it never depends on ``reqP_valid`` in the same cycle. A port accepts up to one request per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``reqP_valid``
+     - 1
+     - Request valid.
+   * - ``reqP_ready``
+     - 1
+     - The port can take a request this cycle.
+   * - ``reqP_vmid``
+     - 6
+     - Virtual machine ID of the address space.
+   * - ``reqP_vpn``
+     - 36
+     - Virtual page number, bits 47 to 12 of the virtual address.
+   * - ``reqP_rid``
+     - 12
+     - Requester ID. It is returned with the response and is not interpreted.
+   * - ``reqP_type``
+     - 2
+     - Access type: 0 read, 1 write, 2 execute, 3 prefetch (checked as a read).
+
+Response ports
+--------------
+
+There are four response ports (P = 0 to 3). Every accepted request gets exactly one response, on the port that accepted it. A response is taken in a cycle where ``rspP_valid`` and ``rspP_ready`` are both high. ``rspP_valid`` and the fields come from a register and stay stable until taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``rspP_valid``
+     - 1
+     - Response valid.
+   * - ``rspP_ready``
+     - 1
+     - The requester takes the response.
+   * - ``rspP_rid``
+     - 12
+     - Requester ID of the request.
+   * - ``rspP_ppn``
+     - 28
+     - Physical page number of the 4 KB page that holds the virtual page. Zero unless the status is 0 or 1.
+   * - ``rspP_size``
+     - 2
+     - Size of the page in the page table: 0 4 KB, 1 2 MB, 2 1 GB. Zero unless the status is 0 or 1.
+   * - ``rspP_perm``
+     - 2
+     - Permissions of the page: bit 0 write allowed, bit 1 execute allowed. Reads are allowed on every valid page. Zero unless the status is 0 or 1.
+   * - ``rspP_status``
+     - 2
+     - 0 OK, 1 permission fault, 2 translation fault, 3 bus error.
+
+The status is 1 when the page is valid but the access type is not allowed (a write without bit 0, an execute without bit 1). The status is 2 when the VMID is not bound, when a page-table entry on the walk is not valid, or when a 3-level VMID is given a VPN whose bits 35 to 27 are not zero. The status is 3 when a table read returns a response other than OKAY.
+
+On one port, hits are answered in the order in which the requests were accepted. A response to a miss may come before or after any other response of the same port.
+
+Hit latency. A request that hits is answered with ``rspP_valid`` high 6 cycles after the cycle in which it was accepted, when its bank was granted to it at once and its response queue was empty. The specification's limit is 7 cycles. A port that sends one request per cycle to banks that no other port uses gets one response per cycle, so four ports reach four hits per cycle.
+
+Translation entries
+-------------------
+
+Bank b (0 to 7) holds the pages whose VPN bits 2 to 0 equal b, in set VPN bits 10 to 3, in four ways. An entry holds a valid bit, the VMID, the VPN bits 35 to 11, the page size, the PPN and the permissions. Large pages are stored per 4 KB page, so a request hits only an entry of its own VMID and its own exact VPN, and the PPN returned is that of its 4 KB page (the leaf's PPN with the VPN's low bits filled in: bits 8 to 0 for a 2 MB page, bits 17 to 0 for a 1 GB page).
+
+Several ways of one set can hold the same page, because a request that missed while a walk for its page was finishing can start a second walk of that page. A lookup then uses the lowest-numbered matching way, and a sweep removes every match. A fill writes the first way that was invalid when the request looked up its set, or else the bank's round-robin way.
+
+Page-table walk
+---------------
+
+A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are 48 walkers, and the pending-request table holds 96 requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
+
+VMID table. Each of the 64 VMIDs has a base (the PPN of its top-level table, 28 bits) and attributes (21 bits), written by REBIND.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attribute bits
+     - Field
+     - Description
+   * - 0
+     - valid
+     - The VMID is bound. A request of an unbound VMID gets status 2 without a table read.
+   * - 1
+     - depth
+     - 0: four levels, starting at level 0 with VPN bits 35 to 27. 1: three levels, starting at level 1; VPN bits 35 to 27 must then be zero.
+   * - 5 to 2
+     - cache
+     - Value of ``axi_arcache`` for this VMID's table reads.
+   * - 8 to 6
+     - prot
+     - Value of ``axi_arprot`` for this VMID's table reads.
+   * - 20 to 9
+     - reserved
+     - Stored and ignored.
+
+Levels and indices. Level 0 is indexed by VPN bits 35 to 27, level 1 by bits 26 to 18, level 2 by bits 17 to 9 and level 3 by bits 8 to 0. The entry at level L is read from address ``{table_ppn, index_L, 3'b000}`` (40 bits), where ``table_ppn`` is the base for the first level and the PPN of the previous level's entry after that.
+
+Page-table entry (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - valid
+     - The entry is valid. An invalid entry ends the walk with status 2.
+   * - 1
+     - leaf
+     - At level 1 the entry maps a 1 GB page, at level 2 a 2 MB page. Ignored at level 3, where every valid entry maps a 4 KB page. A leaf at level 0 ends the walk with status 2.
+   * - 2
+     - write
+     - Write allowed (leaf only).
+   * - 3
+     - execute
+     - Execute allowed (leaf only).
+   * - 39 to 12
+     - ppn
+     - Next table's PPN, or the page's PPN for a leaf. A 2 MB leaf uses bits 39 to 21 and a 1 GB leaf bits 39 to 30; lower bits are ignored.
+   * - others
+     - reserved
+     - Ignored.
+
+Walk cache. Two banks of 4 ways by 128 sets hold pointers to level 1, 2 and 3 tables, filled from the intermediate entries of each walk that is not stale. A walk looks up the pointer to its deepest table first (level 3, tagged by VMID and VPN bits 35 to 9), then level 2 (bits 35 to 18), then level 1 (bits 35 to 27), and reads the tables below the deepest hit. Configuration can turn the walk cache off (CTRL bit 0).
+
+A walk that ends with a valid leaf fills the bank (unless configuration turns fills off, CTRL bit 1) and answers every request joined to it, each with its own permission check. A walk that ends in a fault (status 2 or 3) fills nothing, answers every request joined to it with that status, and takes no new join, so a later miss on the page walks again. A walker is free again when its fill has been written or dropped and every joined request has been answered.
+
+AXI4 read master
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Value
+   * - ``axi_arvalid``, ``axi_arready``
+     - 1
+     - Handshake. ``axi_arvalid`` is low from the first cycle of a core reset.
+   * - ``axi_araddr``
+     - 40
+     - Address of the page-table entry, 8-byte aligned.
+   * - ``axi_arid``
+     - 6
+     - Index of the walker (0 to 47).
+   * - ``axi_arlen``
+     - 8
+     - 0 (one beat).
+   * - ``axi_arsize``
+     - 3
+     - 3 (8 bytes).
+   * - ``axi_arburst``
+     - 2
+     - 1 (INCR).
+   * - ``axi_arcache``, ``axi_arprot``
+     - 4, 3
+     - From the VMID's attributes.
+   * - ``axi_rvalid``, ``axi_rready``
+     - 1
+     - Handshake. ``axi_rready`` is low until the core's ports open after a reset, and then high.
+   * - ``axi_rdata``
+     - 128
+     - The entry is bits 63 to 0 when address bit 3 is 0, and bits 127 to 64 when it is 1.
+   * - ``axi_rid``
+     - 6
+     - Walker index. Beats of different IDs may return in any order.
+   * - ``axi_rresp``
+     - 2
+     - Anything but 0 (OKAY) ends the walk with status 3.
+   * - ``axi_rlast``
+     - 1
+     - Expected high. It is not checked.
+
+Each walker has at most one read outstanding. Walkers with a read to issue are served round robin.
+
+Commands
+--------
+
+A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high. One command runs at a time, and ``cmd_ready`` stays low from acceptance until the command's acknowledge has been taken. The acknowledge is taken in a cycle where ``cmd_ack_valid`` and ``cmd_ack_ready`` are both high, and carries the command's tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``cmd_op``
+     - 2
+     - 0 INV_ALL, 1 INV_VMID, 2 INV_VA, 3 REBIND.
+   * - ``cmd_tag``
+     - 8
+     - Returned on ``cmd_ack_tag``.
+   * - ``cmd_vmid``
+     - 6
+     - VMID of INV_VMID, INV_VA and REBIND.
+   * - ``cmd_arg``
+     - 64
+     - INV_VA: bits 35 to 0 are the VPN. REBIND: bits 27 to 0 are the base, bits 48 to 28 the attributes. Other bits are ignored.
+
+Scope. INV_ALL covers every entry. INV_VMID and REBIND cover every entry of the VMID. INV_VA covers the entries of the VMID whose page, at its own size, holds the VPN, and the walk-cache pointers of the VMID on the path to that VPN.
+
+Order. In the cycle after acceptance, REBIND writes the VMID table and every active walk in the command's VMID (every walk for INV_ALL) becomes stale. A stale walk answers the requests already joined to it, takes no new join and fills neither the banks nor the walk cache. Until the sweeps below have ended, every walk allocated in the command's VMID (every walk for INV_ALL) is stale from the start. Every set of the eight banks and of both walk-cache banks is then swept, removing the entries in scope.
+
+``cmd_ack_valid`` rises when all three have happened, in this order: every set has been swept, every stale walk has answered its requests and been freed, and every response that was in the hit pipeline or a response queue at that point has been taken by its requester. Back-pressure on ``cmd_ack_ready`` delays only the acknowledge and the next command.
+
+Guarantees, within the command's scope:
+
+- After the acknowledge, no entry and no walk-cache pointer derived from a table read made before the command's acceptance exists.
+- A request accepted after the acknowledge never receives a translation derived from a table read made before the command's acceptance.
+- No response derived from such a read is given after the acknowledge.
+- A request accepted between the acceptance and the acknowledge may receive the old or the new translation.
+
+So a driver may change page tables and then free or reuse the old table pages once the acknowledge has been seen.
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk``. Words are 16 bits, qualified by a valid bit. A transaction is two words on consecutive cycles: a header and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Description
+   * - 15 to 12
+     - node
+     - Node address. This block answers to node 3.
+   * - 11
+     - write
+     - 1 write, 0 read.
+   * - 10
+     - done
+     - Set by the addressed node.
+   * - 9 to 8
+     - reserved
+     - Passed unchanged.
+   * - 7 to 0
+     - address
+     - Register address.
+
+Every word is passed from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later. A word that is not the header of a transaction to node 3 with done clear, nor the data word after one, is passed unchanged. For a transaction to node 3 with done clear, the node sets done in the header. A write then updates the register with the data word and passes the data word unchanged. A read replaces the data word with the register's value. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A valid word arriving while ``ring_rst_n`` is low, or within 4 ``ring_clk`` cycles after it rises, is dropped.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - read
+     - 0x7410
+     - Block identifier.
+   * - 0x01
+     - CTRL
+     - read, write
+     - 0x0003
+     - Bit 0 walk cache enable, bit 1 fill enable. Other bits read 0.
+   * - 0x02
+     - WALKER_LIMIT
+     - read, write
+     - 48
+     - Bits 5 to 0: the number of walkers that may be allocated. 0 and values over 48 mean 48. Other bits read 0.
+   * - 0x08
+     - STATUS
+     - read
+     - snapshot
+     - Bit 0 core ports open, bit 1 command in progress, bits 13 to 8 walkers allocated.
+   * - 0x09
+     - HITS
+     - read
+     - snapshot
+     - Hits since the core reset, modulo 65536.
+   * - 0x0A
+     - MISSES
+     - read
+     - snapshot
+     - Misses since the core reset, modulo 65536.
+   * - 0x0B
+     - WALKS
+     - read
+     - snapshot
+     - Walkers allocated since the core reset, modulo 65536.
+   * - 0x0C
+     - FAULTS
+     - read
+     - snapshot
+     - Responses with a status other than 0 since the core reset, modulo 65536.
+   * - 0x0D
+     - SNAPSHOTS
+     - read
+     - snapshot
+     - Snapshots taken since the core reset, modulo 65536.
+
+Configuration reaches the core by a load: the ring domain copies CTRL and WALKER_LIMIT into holding registers that have no reset, and the core captures them through a request and acknowledge handshake. A load is started after every ring reset, after every write to CTRL or WALKER_LIMIT, and whenever the core asks for one after its own reset. A new value takes effect in the core within 12 ``ring_clk`` cycles of the write's data word leaving the node. A change of WALKER_LIMIT affects only later allocations, and a change of CTRL only later walks.
+
+Snapshot registers hold the core's status and counters. The core takes a new snapshot whenever the previous one has been captured by the ring domain, so a read never waits for the core and returns values at most 16 ``ring_clk`` cycles old. After a core reset, the snapshot registers keep their last values until the first new snapshot is captured.
+
+Scan
+----
+
+``scan_en`` high shifts every scan chain by one bit per clock edge, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``ring_clk``. In functional operation ``scan_en`` must be low. The SRAMs are not on the chains.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The same page requested on several ports in one cycle
+     - Every request gets one response with the same translation (if the page table does not change). The ports are granted the bank in round-robin order. How many walks are made is free.
+   * - Several requests to one bank in one cycle
+     - Each cycle one of them is granted, round robin over the ports. The others wait in their request port.
+   * - A miss meets a walk of its page
+     - It joins the walk if the walk is not stale and has not ended in a fault, up to the walker being freed. Otherwise it allocates a walker.
+   * - A lookup and a fill on one set
+     - A lookup granted after the fill's slot sees the filled entry. One granted before misses and joins the walk, or starts a new one if the walker has been freed.
+   * - A lookup and a sweep on one set
+     - Before the acknowledge the lookup may hit an entry that the sweep then removes.
+   * - A fill and a sweep on one set
+     - A fill granted between the sweep's read and write-back of that set may be removed by the write-back, which costs a later miss and never gives a wrong translation.
+   * - A command against hits
+     - Hits to requests accepted before the acknowledge may carry the old translation. Every such response has been taken before the acknowledge.
+   * - A command against merges
+     - A miss in scope that arrives after the command's acceptance and before the sweeps end never joins a walk that was active at the acceptance, and its own walk fills nothing.
+   * - A command against in-flight walk returns
+     - A stale walk's read return is used only to answer its joined requests. Its fill is dropped when its slot is granted.
+   * - Two table reads return out of order
+     - Each beat is matched to its walker by ``axi_rid``.
+   * - A core reset against traffic
+     - Unanswered requests are dropped without a response, and unanswered reads are abandoned (the hub is reset with ``rst_n``). The ports open after the initial sweep and the first configuration load.
+   * - A ring reset against a configuration load
+     - The core captures holding registers that do not change during the handshake, so its copy is either the old or the new configuration. A new load follows the reset.
+   * - A ring read against a core reset
+     - The read returns the last captured snapshot.

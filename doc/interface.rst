@@ -23,7 +23,7 @@ Clocks and resets
 Each reset is synchronised in its own domain by two flip-flops and then distributed through two register stages, so the logic enters reset 4 cycles after the reset input falls and leaves it 4 cycles after the input rises. The reset also opens every clock gate. The 16-cycle minimum of ``rst_n`` is the 4 cycles that the reset takes to reach the AXI master, plus up to 11 cycles of the memory hub's own reset latency, plus one cycle. The memory hub must be reset by the same ``rst_n``, so that no read issued before a core reset returns after it.
 
 Core reset alone (``rst_n``)
-  Every core register is cleared, every walk is abandoned, and every request not yet answered is dropped without a response. ``axi_arvalid`` is low from the first cycle of the internal reset. The configuration registers live in the ring domain and keep their values. After the reset ends, the core clears every TLB entry, every walk-cache entry and every VMID binding by an initial sweep of 256 cycles, and loads its copy of the configuration over the ring domain's handshake. ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low until both have finished. The status counters restart from zero.
+  Every core register is cleared, every walk is abandoned, and every request not yet answered is dropped without a response. A command in progress is abandoned without an acknowledge, and a pending acknowledge and every queued response are withdrawn. ``axi_arvalid`` is low from the first cycle of the internal reset. The configuration registers live in the ring domain and keep their values. After the reset ends, the core clears every TLB entry, every walk-cache entry and every VMID binding by an initial sweep of 256 cycles, and loads its copy of the configuration over the ring domain's handshake. ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low until both have finished. The status counters restart from zero.
 
 Ring reset alone (``ring_rst_n``)
   The configuration registers return to their reset values, and a configuration load is started after the reset ends, so the core's copy takes the reset values too. Words on the ring during the reset are dropped. The core keeps running, and its ports stay open. Until the new load completes, the core works with the configuration it had.
@@ -110,7 +110,7 @@ Several ways of one set can hold the same page, because a request that missed wh
 Page-table walk
 ---------------
 
-A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are 48 walkers, and the pending-request table holds 96 requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
+A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are ``WALKERS`` walkers (48, set in the package ``tlb_pkg``), and the pending-request table holds twice as many requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
 
 VMID table. Each of the 64 VMIDs has a base (the PPN of its top-level table, 28 bits) and attributes (21 bits), written by REBIND.
 
@@ -180,13 +180,13 @@ AXI4 read master
      - Value
    * - ``axi_arvalid``, ``axi_arready``
      - 1
-     - Handshake. ``axi_arvalid`` is low from the first cycle of a core reset.
+     - Handshake. ``axi_arvalid`` is low from the first cycle of the internal core reset (4 cycles after ``rst_n`` falls).
    * - ``axi_araddr``
      - 40
      - Address of the page-table entry, 8-byte aligned.
    * - ``axi_arid``
      - 6
-     - Index of the walker (0 to 47).
+     - Index of the walker (0 to ``WALKERS`` - 1).
    * - ``axi_arlen``
      - 8
      - 0 (one beat).
@@ -243,7 +243,7 @@ A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both 
 
 Scope. INV_ALL covers every entry. INV_VMID and REBIND cover every entry of the VMID. INV_VA covers the entries of the VMID whose page, at its own size, holds the VPN, and the walk-cache pointers of the VMID on the path to that VPN.
 
-Order. In the cycle after acceptance, REBIND writes the VMID table and every active walk in the command's VMID (every walk for INV_ALL) becomes stale. A stale walk answers the requests already joined to it, takes no new join and fills neither the banks nor the walk cache. Until the sweeps below have ended, every walk allocated in the command's VMID (every walk for INV_ALL) is stale from the start. Every set of the eight banks and of both walk-cache banks is then swept, removing the entries in scope.
+Order. In the cycle after acceptance, every active walk in the command's VMID (every walk for INV_ALL) becomes stale, and a REBIND writes the VMID table. A stale walk answers the requests already joined to it, takes no new join and fills neither the banks nor the walk cache. Until the sweeps below have ended, every walk allocated in the command's VMID (every walk for INV_ALL) is stale from the start. Every set of the eight banks and of both walk-cache banks is then swept, removing the entries in scope.
 
 ``cmd_ack_valid`` rises when all three have happened, in this order: every set has been swept, every stale walk has answered its requests and been freed, and every response that was in the hit pipeline or a response queue at that point has been taken by its requester. Back-pressure on ``cmd_ack_ready`` delays only the acknowledge and the next command.
 
@@ -283,7 +283,7 @@ The ring is a chain of nodes on ``ring_clk``. Words are 16 bits, qualified by a 
      - address
      - Register address.
 
-Every word is passed from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later. A word that is not the header of a transaction to node 3 with done clear, nor the data word after one, is passed unchanged. For a transaction to node 3 with done clear, the node sets done in the header. A write then updates the register with the data word and passes the data word unchanged. A read replaces the data word with the register's value. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A valid word arriving while ``ring_rst_n`` is low, or within 4 ``ring_clk`` cycles after it rises, is dropped.
+Every word is passed from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later. A word that is not the header of a transaction to node 3 with done clear, nor the data word after one, is passed unchanged. For a transaction to node 3 with done clear, the node sets done in the header. A write then updates the register with the data word and passes the data word unchanged. A read replaces the data word with the register's value. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A word arriving in the first 3 ``ring_clk`` cycles after ``ring_rst_n`` falls may be passed or dropped. One arriving later while it is low, or within 4 cycles after it rises, is dropped.
 
 Registers
 ---------
@@ -309,8 +309,8 @@ Registers
    * - 0x02
      - WALKER_LIMIT
      - read, write
-     - 48
-     - Bits 5 to 0: the number of walkers that may be allocated. 0 and values over 48 mean 48. Other bits read 0.
+     - ``WALKERS``
+     - Bits 5 to 0: the number of walkers that may be allocated. 0 and values over ``WALKERS`` mean ``WALKERS``. Other bits read 0.
    * - 0x08
      - STATUS
      - read
@@ -381,6 +381,8 @@ Where requests meet
      - Each beat is matched to its walker by ``axi_rid``.
    * - A core reset against traffic
      - Unanswered requests are dropped without a response, and unanswered reads are abandoned (the hub is reset with ``rst_n``). The ports open after the initial sweep and the first configuration load.
+   * - A core reset against a command
+     - The command is abandoned without an acknowledge. The driver must send it again after the ports open.
    * - A ring reset against a configuration load
      - The core captures holding registers that do not change during the handshake, so its copy is either the old or the new configuration. A new load follows the reset.
    * - A ring read against a core reset

@@ -1,0 +1,462 @@
+Grosseto-TLB plan
+=================
+
+Grosseto-TLB is the GPU's shared second-level TLB and page-table walker. Four request ports reach eight banks through a crossbar, and each bank holds 1,024 entries in four ways of one 256x64 SRAM each. A miss joins a walk already running for its page or allocates one of ``WALKERS`` walkers, which read the page tables over an AXI4 read master. Walk results fill the banks and answer every joined request. A command port invalidates entries or rebinds a VMID, and a 16-bit register ring on its own clock carries configuration and status. The block is one flat level on ASAP7 at 1.15 GHz, with about 85,000 standard cells by the first estimate and 42 SRAM macros, and it is closed a second time by ECO on the late kit update.
+
+Everything seen at the ports and registers, including the ordering guarantees and the outcome wherever requests meet, is given in Grosseto-TLB interface. This manual gives the micro-architecture, the floorplan and clocking, and the derivation of the sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Module
+     - Instance
+     - Function
+   * - ``tlb_req_port`` (x4)
+     - ``u_lookup.g_port[p].u_req_port``
+     - Two-entry skid at the pins. ``reqP_ready`` is a register output.
+   * - ``tlb_xbar``
+     - ``u_lookup.u_xbar``
+     - Grants each bank one operation a cycle: a lookup from one of the four ports, a fill or a sweep step. Holds the response and miss credits.
+   * - ``tlb_bank`` (x8)
+     - ``u_lookup.g_bank[b].u_bank``
+     - Reads four ways of one set, compares tags and registers a hit, a miss or a sweep result.
+   * - ``tlb_miss_arb``
+     - ``u_lookup.u_miss_arb``
+     - Six-entry miss queue per bank, round robin onto the one miss channel.
+   * - ``tlb_rsp_port`` (x4)
+     - ``u_lookup.g_port[p].u_rsp_port``
+     - Eight-entry response queue, written by bank hits and by walk responses.
+   * - ``tlb_merge``
+     - ``u_walk.u_merge``
+     - Compares the miss with every walker in one cycle, then joins it or allocates a walker.
+   * - ``tlb_prt``
+     - ``u_walk.u_prt``
+     - Pending request table of 2 x ``WALKERS`` entries (walker, port, requester ID, type).
+   * - ``tlb_walker``
+     - ``u_walk.g_walker[i].u_walker``
+     - State of one walk.
+   * - ``tlb_walk_engine``
+     - ``u_walk.u_walk_engine``
+     - Starts walks (VMID table read and walk-cache probes) and decodes returned entries.
+   * - ``tlb_walk_cache``
+     - ``u_walk.u_walk_cache``
+     - Two banks, 4 ways by 128 sets of next-table pointers, in eight 128x64 SRAMs.
+   * - ``tlb_vmid_table``
+     - ``u_walk.u_vmid_table``
+     - Base (64x28) and attributes (64x21) per VMID.
+   * - ``tlb_axi_master``
+     - ``u_walk.u_axi_master``
+     - Issues one-beat reads round robin over walkers, ``axi_arid`` equal to the walker index.
+   * - ``tlb_cmd``
+     - ``u_walk.u_cmd``
+     - Runs one command at a time in the order given under Command ordering.
+   * - ``tlb_ring_stop``, ``tlb_cfg_regs``
+     - ``u_ring_stop``, ``u_cfg_regs``
+     - Ring node, configuration registers, holding registers and snapshot receiver, on ``ring_clk``.
+   * - ``tlb_core_cfg``
+     - ``u_core_cfg``
+     - Core copy of the configuration, reload request, counters and snapshot sender.
+   * - ``tlb_reset_sync`` (x2)
+     - ``u_core_reset``, ``u_ring_reset``
+     - Two-flop synchroniser and two distribution stages for ``rst_n`` and ``ring_rst_n``.
+
+The SRAMs, clock gates and synchronisers are used only through the wrappers ``tlb_sram_256x64``, ``tlb_sram_128x64``, ``tlb_sram_64x28``, ``tlb_sram_64x21``, ``tlb_clock_gate`` and ``tlb_sync``. The macro inside each SRAM wrapper is ``u_macro``. ``WALKERS`` is set in package ``tlb_pkg``. It is planned at 48 and may lie between 16 and 56. Its final value is set from the first synthesis, to come nearest 85,000 cells, and is recorded with the run that gave it.
+
+Hit pipeline
+------------
+
+Edges are counted from the clock edge at which the request port accepts the request (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register
+     - Placed in
+   * - 0
+     - Request skid entry
+     - Port strip, at the port's pins
+   * - 1
+     - Crossbar grant register (port, set, tag, credits taken)
+     - Port strip, north centre
+   * - 2
+     - Bank input register (address, operation, port)
+     - Channel of the granted bank
+   * - 3
+     - SRAM samples the address, four ways in parallel
+     - Bank macros
+   * - 4
+     - Compare result (hit, way, entry or miss)
+     - Channel of the bank
+   * - 5
+     - Response crossbar register
+     - Port strip, beside the response queue
+   * - 6
+     - Response queue output register, driving ``rspP_*``
+     - Port strip, at the port's pins
+
+``rspP_valid`` is therefore high in the cycle after edge 6, which is the latency given in Grosseto-TLB interface. The seventh cycle allowed by the specification is not used, and it is the one spare stage if the crossbar travel of edges 1 to 2 or the return of edges 4 to 5 does not close in one cycle (see Sizes and margins).
+
+The crossbar grants a lookup to port p only when port p holds fewer than 7 response credits, bank b holds a free miss credit and no walk response is owed the port's last slot (see Fill path and slot arbitration), so a granted lookup never stalls in the bank. Each bank grants round robin over the ports whose head request maps to it. A request port offers only its oldest request, so hits on one port leave in acceptance order.
+
+The entry is 64 bits: valid (1), VMID (6), tag VPN[35:11] (25), size (2), PPN (28) and permissions (2). The bank is selected by VPN[2:0] and the set by VPN[10:3], so the tag starts at bit 11. The compare stage takes the lowest-numbered way whose valid, VMID and tag match, selected by a one-hot priority mux, never by an AND-OR of every matching way. It also checks the access type against the permissions and forms the status. A lookup that hits gives back its miss credit at edge 4, and a lookup that misses gives back its response credit at edge 4. A miss carries the way that its fill will use: the first way that was invalid when the set was read, else the bank's round-robin way.
+
+Miss and walk path
+------------------
+
+Miss queues. A miss enters its bank's six-entry queue in the cycle after the compare. ``tlb_miss_arb`` picks one bank a cycle round robin and offers its oldest miss on the miss channel. A bank's miss credit returns when the merge takes its miss.
+
+Merge. The miss channel's payload is registered at the centroid of the walker array. In one cycle the merge compares its VMID and VPN with every walker that is active, not stale and not ended in a fault, and then either joins the matching walker or allocates the lowest-numbered free walker below the configured walker limit. Either way one PRT entry is written. Walker and PRT registers are written at the end of the merge cycle, so the next miss sees them without a bypass. The merge stalls when the PRT is full, when no walker may be allocated, or in the cycle after a command's acceptance while stale bits are being set.
+
+A walker whose work is done is freed at the end of a cycle in which the merge does not match it. A match in that cycle is a join, and the walker stays to answer it. The decision uses only the walker's own match line, so it adds no path through the merge's select logic.
+
+PRT. Every walker holds at least the entry of the request that allocated it, and the second half of the table serves joins. Entries are answered one a cycle, lowest entry first, by a search over the walker index. A full table stalls the merge, which costs throughput but cannot deadlock because walks finish without the merge.
+
+Walker. A walker holds VMID, VPN, level, table PPN (the leaf PPN at the end), size, permissions, status, a stale bit, a fault bit, the fill way taken from the allocating miss, the count of unanswered PRT entries and its phase. It is allocated by the merge, and it is freed when its fill has been granted a slot or dropped and every PRT entry naming it has been answered. Until then a miss on its page may join it, unless it is stale or its walk has ended in a fault. A fill counts as written when its slot is granted, because every later lookup of that set is granted after it and reads the new entry.
+
+Walk engine. The engine has a start pipe and a return pipe. The start pipe takes one walker a cycle: it reads the VMID table (base and attributes together), then probes the walk cache from the deepest level, level 3 first, then level 2 and level 1, and stops at the first hit. A VMID that is not valid, or a three-level VMID with VPN[35:27] not zero, ends the walk at once with a translation fault. The walker then waits for the AXI master with the address of its next entry. The return pipe takes every R beat in the cycle after it is registered at the pin, selects the 64-bit half by address bit 3, decodes the entry and writes the walker's next state: another read, a leaf or a fault. ``axi_rready`` is high whenever the ports are open, so the return pipe never stalls. The two pipes never hold the same walker.
+
+Walk cache. Each bank is four 128x64 SRAMs. An entry holds valid, VMID, level, tag and the next table's PPN. The bank and set come from the low bits of the level's own tag (VPN[35:9] for a level 3 pointer, VPN[35:18] for level 2, VPN[35:27] for level 1), so every level uses both banks. Probes, fills and sweep steps share each bank's single port. While a sweep runs it takes every other cycle, as in the TLB banks. A fill is written in the cycle after the decode that produced it, ahead of probes, and is checked for staleness when it is written, like a bank fill at its grant. Probes wait a cycle instead. When the walk cache is turned off by configuration, nothing is probed or filled.
+
+VMID table. Base and attributes are read together by the start pipe and written by REBIND in the cycle after acceptance. The write wins over a read in the same cycle, and the read is repeated in the next cycle.
+
+AXI master. Walkers waiting to read are served round robin, one AR a cycle. ``axi_arvalid`` and the AR fields come from registers at the south pins, and the next request is loaded in the handshake cycle. ``axi_arvalid`` is forced low by the internal reset, so it falls in the first cycle of that reset. R beats are matched to walkers by ``axi_rid`` and may return in any order, because each walker has at most one read outstanding.
+
+Fill path and slot arbitration
+------------------------------
+
+A walk that ends with a valid leaf raises a fill with the PPN of its own 4 KB page, the size, the permissions and the fill way. The fill waits for a slot in its bank and is dropped at the grant if its walker is stale in that cycle. In parallel the walker's PRT entries are answered, each with its own permission check, on the walk response channel.
+
+Each bank slot goes to one operation a cycle, in this priority:
+
+1. a sweep step, in every other cycle while a sweep runs, so a sweep of 256 sets (a read and a write-back each) ends within 1,024 cycles whatever the traffic
+2. a fill
+3. a lookup, round robin over the ports, under the credit rules of the hit pipeline
+
+Fills and sweep steps go down the same pipeline as lookups, so the order of their grants is the order in which they reach the SRAMs. A sweep step either reads a set or, in a later sweep slot once that set's compare result is registered, clears the ways that held entries in scope. A fill granted between the two may be removed by the clearing write, as the interface allows. The initial sweep after a core reset only writes, one set a cycle in every bank, while the ports are closed.
+
+Walk responses enter the response queue of their port beside the hit stream. The queue has two write ports for that reason. ``tlb_walk`` raises ``wrsp_valid`` for port p only when its registered ``wrsp_want[p]`` and the queue's ``wrsp_space[p]`` are both high, and the queue must then take it. ``wrsp_space[p]`` comes from registered state and is high when fewer than 8 slots are reserved, counting both held credits and queued walk responses. When 7 slots are reserved and a walk response waits, no lookup is granted to that port in that cycle, so the walk response gets the last slot.
+
+Command ordering
+----------------
+
+The guarantees are given in Grosseto-TLB interface (Commands). ``tlb_cmd`` meets them with the phases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Phase
+     - Action
+     - Ends when
+   * - Accept
+     - ``cmd_ready`` falls and stays low until the acknowledge handshake.
+     - At once
+   * - Mark
+     - Every active walker in scope is marked stale. REBIND writes the VMID table. The stale-from-allocation window opens, so the merge marks every walker it allocates in scope.
+     - One cycle
+   * - Sweep
+     - ``sweep_start`` goes to the banks and the walk cache, which sweep every set through their own slots.
+     - ``sweep_done`` from both. The stale-from-allocation window closes.
+   * - Free
+     - Stale walkers answer their joined requests and are freed.
+     - No stale walker is allocated
+   * - Drain
+     - ``drain_start`` goes to ``u_lookup``, which waits for the hit pipeline to settle, marks each port's enqueue count and waits for its dequeue count to reach it.
+     - ``drain_done``
+   * - Acknowledge
+     - ``cmd_ack_valid`` rises in the cycle after ``drain_done`` with the command's tag.
+     - The acknowledge handshake
+
+Scope is the command's VMID for INV_VMID, INV_VA and REBIND, and every walker for INV_ALL. INV_VA marks every walker of its VMID, because the page size is not known before the walk ends. Bank sweeps compare VMID and tag at the entry's own size, so a splintered 2 MB or 1 GB page is removed from every bank and set that holds a piece of it.
+
+Checking staleness only at the fill's grant is enough. The stale bits are registered at the end of the mark cycle, and the first sweep slot is granted after that. A fill granted earlier reaches its SRAM before the sweep reads the set and is removed by the sweep. A fill granted later sees the stale bit. The walk cache follows the same rule at its fill write.
+
+Back-pressure on ``cmd_ack_ready`` holds only the acknowledge and the next command. The stale-from-allocation window has closed by then, so walks in the command's VMID join and fill normally.
+
+Internal partition
+------------------
+
+The top ``grosseto_tlb`` holds two halves and the periphery. ``u_lookup`` (``tlb_lookup``) holds the request ports, crossbar, banks, miss queues and response ports. ``u_walk`` (``tlb_walk``) holds the merge, PRT, walkers, walk engine, walk cache, VMID table, AXI master and command engine. ``u_core_reset``, ``u_ring_reset``, ``u_ring_stop``, ``u_cfg_regs`` and ``u_core_cfg`` are the periphery. The floorplan finds objects by these instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Channel
+     - Direction
+     - Rule
+   * - Miss
+     - lookup to walk
+     - ``miss_valid`` and ``miss_ready`` handshake. Carries VMID, VPN, requester ID, type, port and fill way.
+   * - Fill
+     - walk to lookup
+     - ``fill_ready`` is the grant of a slot in bank ``fill_vpn[2:0]`` in that cycle. ``fill_valid`` is driven only for a walker that is not stale in that cycle, and falls on the grant.
+   * - Walk response
+     - walk to lookup
+     - ``wrsp_want`` is registered in ``u_walk`` and ``wrsp_space`` comes from registered state in ``u_lookup``. A valid walk response is always taken.
+   * - Sweep
+     - walk to lookup
+     - ``sweep_start`` pulse with operation, VMID and VPN. ``sweep_done`` pulses after the last write-back of the last set.
+   * - Drain
+     - walk to lookup
+     - ``drain_start`` and ``drain_done`` pulses.
+   * - Open
+     - top to both
+     - ``ports_open`` is registered in the top from both halves' ``init_done``, the first configuration load and the internal reset.
+   * - Configuration
+     - periphery to walk
+     - ``cfg_walk_cache_en``, ``cfg_fill_en`` and ``cfg_walker_limit`` from the core copy.
+   * - Status
+     - both to periphery
+     - Hit, miss, walk and fault events for the counters, walkers active and command busy for STATUS.
+
+Every register has a synchronous, active-high reset from ``u_core_reset`` or ``u_ring_reset``, except registers that hold only data (SRAM-like storage, queue payload, snapshot and holding registers). Register enables are written as enables so that synthesis can add fine clock gates.
+
+Sizes and margins
+-----------------
+
+Response queue and credits. A response credit is taken at the grant (edge 1) and comes back when the response leaves at its handshake (edge 7), and the grant at edge 8 can use it again. The loop is 7 cycles, so 7 credits give one lookup a cycle per port. With the 4 entries of the first plan a port got 4/7 of a lookup a cycle, the four ports 2.3 hits a cycle against the specification's 3.96, and the latency grew to 9 cycles as requests waited for credits. The eighth entry is the slot that no credit holds, and it keeps walk responses moving under a full hit stream. Misses hand back their response credit at the compare, because otherwise a port could hold only as many walks as it has credits. With four credits that is 16 walks in the block, a miss every 26 cycles and about 1,260 cycles of walk occupancy against 432.
+
+Miss queue. A miss credit is taken at the grant (edge 1), and a hit hands it back at the compare (edge 4), in time for the grant at edge 6. The loop is 5 cycles, so five credits keep a bank at one lookup a cycle when everything hits, and the sixth lets one miss wait for the merge without costing the bank a slot. The two credits of the first plan gave a bank 0.4 to 0.5 lookups a cycle.
+
+PRT. One entry for each walker's allocating request and as many again for joins. In the sustained workload about 48 walks are in flight, and the table stalls the merge only when the average walk has more than one join, which is a merge storm.
+
+Walk occupancy. The specification's goal is the miss interval times the number of walkers, at most 432 cycles. While every walker is busy, this product is the time that one walk holds a walker, so it does not depend on ``WALKERS``. At 48 walkers it is a miss every 9 cycles. The memory round trip is 400 cycles (AR handshake to R handshake), so the walk's own cycles must stay within 32. A walk that finds its level 3 pointer in the walk cache and reads one entry is planned as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Merge compare and allocation
+     - 1
+   * - VMID table read, registered
+     - 2
+   * - Level 3 walk-cache probe, registered
+     - 2
+   * - AXI arbitration and AR register at the pin
+     - 2
+   * - Memory round trip
+     - 400
+   * - Decode of the R beat in the return pipe
+     - 1
+   * - Fill request and slot grant, with the PRT search for the allocating request
+     - 1
+   * - Walk response register
+     - 1
+   * - Free
+     - 1
+   * - Total
+     - 411
+
+The walk's own cycles are 11, which leaves 21 cycles for waiting at the start pipe, the AXI arbiter and the fill slot, and for answering joins one a cycle. The miss_stream run measures the product.
+
+Hit latency. Six register stages from acceptance to the response port, as in the table under Hit pipeline, against the specification's 7. If the spare stage is used, the response loop grows to 8 cycles, and the response queue must then grow to 9 entries with 8 credits to keep one lookup a cycle.
+
+Port timing. The period is 869 ps, and 26 ps of setup uncertainty leave 843 ps. The request and response ports are given 390 ps outside, which leaves about 453 ps inside, and the AXI and command ports 435 ps, which leaves about 408 ps. The budgets count from the mean clock arrival at the block's registers. Every port is therefore registered at the pin, and the remaining time covers clock-to-output or setup, the wire to the pin, the port buffer and the 5 fF load. A ready input (``rspP_ready``, ``axi_arready``, ``cmd_ack_ready``) drives only the enable and pointer of the output register that it belongs to. ``axi_arvalid`` passes one AND gate for the internal reset, which comes from a register. The ring ports have 4.0 ns of a 10 ns period and are registered at the pin as well.
+
+Reset lengths. Each minimum is chosen so that every effect of the reset has finished while the input is still low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ``rst_n`` (``clk``)
+     - ``ring_rst_n`` (``ring_clk``)
+   * - Two-flop synchroniser
+     - 2
+     - 2
+   * - Two distribution stages
+     - 2
+     - 2
+   * - Clock gates' latch cycle
+     - 1
+     - 1
+   * - Memory hub's own reset latency
+     - 11
+     - 0
+   * - Load request falls, core acknowledge falls and returns through the ring's synchroniser
+     - 0
+     - 3
+   * - Minimum length
+     - 16
+     - 8
+
+``axi_arvalid`` is forced low by the distributed reset itself, so it falls before the gated registers of the AXI master clear one latch cycle later. The hub must then drop every read that it holds before ``rst_n`` rises.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle, wide along the north and south edges. It is sized from the first synthesis at 62% utilization counting macros, and it is fixed from then on. The first estimate is about 60,000 um2, near 300 x 200 um. The measured outline and utilization are given in the implementation record of that run.
+
+::
+
+                 north: req0 rsp0  req1 rsp1  clk rst_n  req2 rsp2  req3 rsp3
+   +-------------------------------------------------------------------------+
+   | port strip: request skids, crossbar, response crossbar, response queues |
+   +------------------------+-------------------------+----------------------+
+   | west wing, banks 0-3   | spine: miss queues,     | east wing, banks 4-7 |
+   | two columns of two     | merge, PRT, walkers,    |                      |
+   | banks, each two facing | walk engine, command,   |                      |
+   | pairs of macros        | VMID table, walk cache  |                      |
+   +------------------------+-------------------------+----------------------+
+   | south strip: AXI registers, command and ring logic at the west end      |
+   +-------------------------------------------------------------------------+
+   west: cmd, ring, ring_clk, ring_rst_n      south: axi      east: scan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - Bank way macro
+     - 16.72 x 42
+     - ``fakeram_256x64``
+   * - Bank channel
+     - 19
+     - Rows of at least 15 um remain after a 2 um halo on each side, because shorter rows beside a macro get no taps.
+   * - Bank
+     - 52.4 x 84
+     - Two facing pairs stacked: 16.72 + 19 + 16.72 wide, 2 x 42 high
+   * - Wing
+     - 105 x 168
+     - Two columns of two banks
+   * - Spine
+     - about 88
+     - 300 less two wings and their halos
+   * - Port strip and south strip
+     - 16 each
+     - 200 less the wing height, split between north and south
+   * - Outline (estimate)
+     - 300 x 200
+     - 37,200 um2 at 62% of 60,000 um2. The macros take 25,500 um2, which leaves about 11,700 um2 for standard cells
+
+In each facing pair the left macro is mirrored (MY) and the right one is R0, so all four macros of a bank have their pins on the channel, which holds the bank input register, the compare logic and the compare register. The walk-cache macros stand as four facing pairs at the foot of the spine, with the two VMID macros above them and the walk engine beside them, close to the AXI registers. The walkers form a compact array in the middle of the spine with the merge register at its centroid, which keeps the one-cycle broadcast and its compare trees short. The miss queues sit at the top of the spine, between the banks' channels and the merge.
+
+The pins follow the data flow: request and response ports on the north edge in pairs with ``clk`` and ``rst_n`` in the middle, AXI on the south edge, command and ring ports on the west edge below the west wing, and scan on the east edge below the east wing. The side pins sit beside the south strip because the macros block M4 next to the wings. Routing over the macros uses M5 to M7, and signals never use M8 or M9.
+
+Clocking
+--------
+
+``clk`` (869 ps) drives the core and ``ring_clk`` (10 ns, asynchronous) drives the ring node and configuration registers. In the shift mode both run at 10 ns.
+
+Root clock gates stand together in a small fence at the clock root, just below the ``clk`` pin, so every gated branch leaves from one point. Each is a ``tlb_clock_gate``, with its enable ORed with the internal reset because a synchronous reset needs a running clock, and its SE on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate
+     - Covers
+     - Enable
+   * - One per bank (8)
+     - Bank logic and its four SRAMs
+     - A slot granted to the bank, or a sweep in progress
+   * - One per group of 8 walkers (6 at 48)
+     - Those walkers
+     - Any walker of the group active, or the group holding the lowest free walker when the merge input's registered valid is high
+   * - Walk cache
+     - Walk-cache logic and its eight SRAMs
+     - A probe, fill or sweep pending
+   * - Miss path
+     - Merge and PRT
+     - A miss offered or a PRT entry pending
+   * - AXI and response
+     - Walk engine, VMID table, AXI master and walk responses
+     - Any walker active, an R beat, or a REBIND write
+
+A walker group's gate opens one cycle ahead of the allocation, from the registered valid of the merge input, because an enable computed from the merge result would be timed against the early clock at the root (see R6 in Grosseto-TLB design review). Every root gate enable starts at a register for the same reason. Synthesis adds fine gates on register enables inside every branch.
+
+The SRAM clock pins are sinks of the same tree and are balanced with the flops. The skew target in the core domain is 60 ps over flops and SRAM clock pins together. The sign-off skew figure covers only the registers, so a script of the project's own measures the SRAM pins as well.
+
+Resets
+------
+
+What the ports see for each reset alone and for both together is given in Grosseto-TLB interface (Clocks and resets). Inside, each reset passes its ``tlb_reset_sync`` and is then distributed synchronously, with the latency that the interface gives. After a core reset the banks, the walk cache and the VMID table are cleared by an initial sweep of 256 cycles. ``ports_open`` rises only when both halves report the sweep done and the first configuration load has completed, which keeps ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` low until then.
+
+After a ring reset the ring side waits until it sees the load handshake idle, then copies the reset values into the holding registers and starts a load. A core reset alone leaves the ring registers as they are, and the core asks for a load after its reset.
+
+Clock-domain crossings
+----------------------
+
+The domains meet only through four-phase request and acknowledge handshakes, with each control bit through a ``tlb_sync`` and the data held stable in registers without reset while the request is up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Crossing
+     - Direction
+     - Held data
+   * - Configuration load
+     - ring to core
+     - Holding registers of CTRL and WALKER_LIMIT, written only while the ring side sees the handshake idle
+   * - Status snapshot
+     - core to ring
+     - Snapshot registers of STATUS and the counters, written only while the core sees the handshake idle. After a core reset the snapshot request stays low for at least three ring periods.
+
+The constraints bound every crossing path to one period of the capturing clock and remove its hold check, with the reason written beside them.
+
+Scan
+----
+
+Mux-D scan flops replace the flops after the floorplan, and the chains are stitched by location after global placement. There are 32 chains: 31 on ``clk`` with about 700 flops each, and one on ``ring_clk`` (chain 31) that holds only the ring domain's flops. No chain crosses a domain, so no lock-up latches are needed. The SRAMs are not on the chains. ``scan_en`` drives the SE pin of every scan flop and of every clock gate, so every branch is clocked during shift. Shift runs at 100 MHz on both clocks. The chains are balanced from the flop count of the first synthesis.
+
+Power and idle
+--------------
+
+The specification's idle limit is standard-cell power with the clock running and no traffic, at most 15% of that of the sustained workload. With no traffic every root gate is closed, and only the clock root and the fence of gates, the request and response ports, the crossbar's control, the command engine, the core configuration copy and counters with the snapshot sender, the reset synchronisers and the ring domain keep a running clock. The idle and workload runs give the activity, and both figures are recorded with the power run that uses them.
+
+Power grid
+----------
+
+Standard cells take their supply from M1 and M2 rails. Straps on M5, M6 and M7 join the rails to straps on M8 and M9, which carry the chip's power and are the block's supply pins. The pitch below M8 leaves the signal tracks that routing over the macros needs. Each macro is joined to the grid by the M5 straps that cross its M4 supply pins.
+
+The specification's static IR-drop limit is 3% per rail, VDD and VSS each. The analysis takes the specification's macro powers (1.6 mW per 256x64, 1.0 mW per 128x64 and 0.3 mW per small macro, 59.8 mW in all, 51.2 mW of it in the wings) and the standard-cell power of the workload run. The limit is the block's own share, counted from its M8 and M9 pins.
+
+Timing
+------
+
+Setup is closed at SS, 0.63 V and 100 C with 5% derates on cells and nets, the SRAMs' typical views with 10%, and 26 ps of uncertainty, which leaves 843 ps a stage. Hold is closed at SS and FF with 8 ps. Placed timing with scan flops, clock gates, derates and uncertainty must be within 5% of the period (43 ps) before routing starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - SRAM read and compare
+     - The read takes 218 ps, 240 ps with the derate, which leaves about 600 ps for the tag compare, the lowest-way priority, the permission check and the wire from the macro pins to the channel register.
+   * - Merge broadcast and allocate
+     - 42 bits of VMID and VPN broadcast from the centroid to every walker, a 42-bit compare per walker, the reduction to join or lowest free walker, and the write enables back to the walkers and the PRT. Each of the four parts is planned at about a quarter of the stage.
+   * - Crossbar grant and travel
+     - The grant register at north centre reaches the farthest bank channel, about 300 um of buffered wire, in one stage.
+   * - Response crossbar
+     - Eight compare registers to four response crossbar registers, the same distance back.
+   * - R beat to walker update
+     - The R register at the south pins, decode and the write enable of one of the walkers in the spine.
+   * - PRT search
+     - A 6-bit match over 2 x ``WALKERS`` entries and a priority pick of the lowest.
+   * - Root gate enables
+     - From a register to a gate timed against the clock at the root, about 270 ps earlier than at the sinks.
+
+Synthesis maps to LVT and RVT cells and uses no SLVT. Timing repair may bring SLVT cells onto the watched paths, and the specification caps them at 28% of cells. The share is reported at placement and at sign-off.
+
+ECO for the late kit update
+---------------------------
+
+The frozen block is built and signed off with the kit as installed. The update is then produced by a script from the installed kit. It lists the banned cells (every xp33 drive, and every AOI or OAI cell with six or more inputs, in all three Vt) and writes RC rules and layer RC with 12% more capacitance on M1 to M7. The ECO runs on the frozen routed database. It swaps every banned cell for a permitted drive or splits it into smaller cells, repairs timing at the raised capacitance, and leaves the outline, pins and macro placement as they are.
+
+Its exit criteria are zero banned instances, every target of the specification met at the raised capacitance, outline, pins and macros unchanged, and a count of instances added, removed and resized against the frozen database.
+
+Two margins are kept for it at the frozen sign-off. About a quarter of a watched stage is wire, and 12% more capacitance on that part costs about 25 ps, so about 30 ps of setup slack is kept at the frozen sign-off. Free area is kept around the merge and bank compare trees, which favour the wide complex cells that the update bans, so their replacements can be placed beside them.

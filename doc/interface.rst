@@ -344,7 +344,7 @@ Registers
 
 Configuration reaches the core by a load: the ring domain copies CTRL and WALKER_LIMIT into holding registers that have no reset, and the core captures them through a request and acknowledge handshake. A load is started after every ring reset, after every write to CTRL or WALKER_LIMIT, and whenever the core asks for one after its own reset. A new value takes effect in the core within 12 ``ring_clk`` cycles of the write's data word leaving the node. A change of WALKER_LIMIT affects only later allocations, and a change of CTRL only later walks.
 
-Snapshot registers hold the core's status and counters. The core takes a new snapshot whenever the previous one has been captured by the ring domain, so a read never waits for the core and returns values at most 16 ``ring_clk`` cycles old. After a core reset, the snapshot registers keep their last values until the first new snapshot is captured.
+Snapshot registers hold the core's status and counters. The core takes a new snapshot whenever the previous one has been captured by the ring domain, so a read never waits for the core and returns values at most 16 ``ring_clk`` cycles old. After a core reset, the snapshot registers keep their last values until the first new snapshot is captured. After a ring reset they read 0 until the first capture after it, which can be older than 16 cycles because the core's request may have waited through the reset. SNAPSHOTS counts the snapshot that carries it, so the first snapshot after a core reset reads 1. WALKER_LIMIT reads back the 6 bits as written, and the limit of 0 or over ``WALKERS`` is applied in the core.
 
 Scan
 ----

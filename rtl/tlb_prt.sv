@@ -1,0 +1,107 @@
+module tlb_prt
+  import tlb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic write,
+  input  logic insert,
+  input  logic [WALKER_W-1:0] insert_walker,
+  input  logic [PORT_W-1:0] insert_port,
+  input  logic [RID_W-1:0] insert_rid,
+  input  logic [TYPE_W-1:0] insert_type,
+  output logic space,
+
+  input  logic search_valid,
+  input  logic [WALKER_W-1:0] search_walker,
+  output logic found,
+  output logic [PORT_W-1:0] found_port,
+  output logic [RID_W-1:0] found_rid,
+  output logic [TYPE_W-1:0] found_type,
+  input  logic take,
+
+  output logic busy
+);
+
+  localparam int REQUEST_W = PORT_W + RID_W + TYPE_W;
+
+  logic [PRT_DEPTH-1:0] entry_valid;
+  logic [PRT_DEPTH-1:0][WALKER_W-1:0] entry_walker;
+  logic [PRT_DEPTH-1:0][REQUEST_W-1:0] entry_request;
+  logic [PRT_DEPTH-1:0] free_entry;
+  logic [PRT_DEPTH-1:0] entry_match;
+  logic [PRT_DEPTH-1:0] selected;
+  logic free_found;
+  logic insert_held;
+  logic [WALKER_W-1:0] held_walker;
+  logic [REQUEST_W-1:0] held_request;
+
+  // The merge result is registered before it is written, so the compare does not fan out
+  // to every entry. One entry stays reserved for the held insert.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_held <= 1'b0;
+    end else begin
+      insert_held <= insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      held_walker <= insert_walker;
+      held_request <= {insert_port, insert_rid, insert_type};
+    end
+  end
+
+  tlb_first_one #(
+    .WIDTH(PRT_DEPTH)
+  ) u_free_select (
+    .request(~entry_valid),
+    .grant(free_entry),
+    .found(free_found)
+  );
+
+  assign space = (free_found & !insert_held) | (|(~entry_valid & ~free_entry));
+
+  // entries of the walker being answered
+  for (genvar e = 0; e < PRT_DEPTH; e++) begin : g_entry
+    assign entry_match[e] = search_valid & entry_valid[e] & (entry_walker[e] == search_walker);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid[e] <= 1'b0;
+      end else if (insert_held & free_entry[e]) begin
+        entry_valid[e] <= 1'b1;
+      end else if (take & selected[e]) begin
+        entry_valid[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (insert_held & free_entry[e]) begin
+        entry_walker[e] <= held_walker;
+        entry_request[e] <= held_request;
+      end
+    end
+  end
+
+  tlb_first_one #(
+    .WIDTH(PRT_DEPTH)
+  ) u_match_select (
+    .request(entry_match),
+    .grant(selected),
+    .found(found)
+  );
+
+  tlb_onehot_mux #(
+    .WIDTH(PRT_DEPTH),
+    .DATA_W(REQUEST_W)
+  ) u_request_select (
+    .select(selected),
+    .data(entry_request),
+    .out({found_port, found_rid, found_type})
+  );
+
+  assign busy = insert_held | (|entry_valid);
+
+endmodule

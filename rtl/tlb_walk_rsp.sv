@@ -1,0 +1,179 @@
+module tlb_walk_rsp
+  import tlb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [WALKERS-1:0] walker_done,
+  input  logic [WALKERS-1:0] walker_pending,
+  input  logic [WALKERS-1:0] walker_stale,
+  input  logic [WALKERS-1:0][PPN_W-1:0] walker_ppn,
+  input  logic [WALKERS-1:0][1:0] walker_size,
+  input  logic [WALKERS-1:0][1:0] walker_perm,
+  input  logic [WALKERS-1:0][1:0] walker_status,
+  output logic [WALKERS-1:0] answer,
+
+  output logic search_valid,
+  output logic [WALKER_W-1:0] search_walker,
+  input  logic found,
+  input  logic [PORT_W-1:0] found_port,
+  input  logic [RID_W-1:0] found_rid,
+  input  logic [TYPE_W-1:0] found_type,
+  output logic take,
+
+  output logic wrsp_valid,
+  output logic [PORT_W-1:0] wrsp_port,
+  output logic [RID_W-1:0] wrsp_rid,
+  output logic [PPN_W-1:0] wrsp_ppn,
+  output logic [1:0] wrsp_size,
+  output logic [1:0] wrsp_perm,
+  output logic [1:0] wrsp_status,
+  output logic [PORTS-1:0] wrsp_want,
+  input  logic [PORTS-1:0] wrsp_space,
+
+  output logic stale_pending,
+  output logic fault_event,
+  output logic busy
+);
+
+  // walker to answer next
+  logic [WALKERS-1:0] next_walker;
+  logic next_found;
+  logic [WALKERS-1:0][WALKER_W-1:0] walker_number;
+  logic [WALKER_W-1:0] next_index;
+
+  tlb_first_one #(
+    .WIDTH(WALKERS)
+  ) u_walker_select (
+    .request(walker_done & walker_pending),
+    .grant(next_walker),
+    .found(next_found)
+  );
+
+  logic answered;
+
+  for (genvar i = 0; i < WALKERS; i++) begin : g_number
+    assign walker_number[i] = WALKER_W'(i);
+    assign answer[i] = answered & (search_walker == WALKER_W'(i));
+  end
+
+  tlb_onehot_mux #(
+    .WIDTH(WALKERS),
+    .DATA_W(WALKER_W)
+  ) u_walker_index (
+    .select(next_walker),
+    .data(walker_number),
+    .out(next_index)
+  );
+
+  // the search stays on one walker until its table entries run out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_valid <= 1'b0;
+    end else if (!search_valid) begin
+      search_valid <= next_found;
+    end else if (!found) begin
+      search_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!search_valid) begin
+      search_walker <= next_index;
+    end
+  end
+
+  // The join count drops one cycle after the take, which only delays the release,
+  // to keep the table search off the count registers of every walker.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answered <= 1'b0;
+    end else begin
+      answered <= take;
+    end
+  end
+
+  // held request with its walk result
+  logic send_valid;
+  logic send_load;
+  logic send_stale;
+  logic hold_valid;
+  logic hold_load;
+  logic [PORT_W-1:0] hold_port;
+  logic [RID_W-1:0] hold_rid;
+  logic [TYPE_W-1:0] hold_type;
+  logic [PPN_W-1:0] hold_ppn;
+  logic [1:0] hold_size;
+  logic [1:0] hold_perm;
+  logic [1:0] hold_status;
+  logic hold_stale;
+  logic [1:0] checked_status;
+  logic translated;
+
+  assign send_valid = |wrsp_want;
+  assign wrsp_valid = |(wrsp_want & wrsp_space);
+  assign send_load = !send_valid | wrsp_valid;
+  assign hold_load = !hold_valid | send_load;
+  assign take = search_valid & found & hold_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      hold_port <= found_port;
+      hold_rid <= found_rid;
+      hold_type <= found_type;
+      hold_ppn <= walker_ppn[search_walker];
+      hold_size <= walker_size[search_walker];
+      hold_perm <= walker_perm[search_walker];
+      hold_status <= walker_status[search_walker];
+      hold_stale <= walker_stale[search_walker];
+    end
+  end
+
+  // permission check by access type
+  always_comb begin
+    checked_status = hold_status;
+    if (hold_status == STATUS_OK) begin
+      if ((hold_type == ACCESS_WRITE) & !hold_perm[0]) begin
+        checked_status = STATUS_PERM_FAULT;
+      end else if ((hold_type == ACCESS_EXEC) & !hold_perm[1]) begin
+        checked_status = STATUS_PERM_FAULT;
+      end
+    end
+  end
+
+  assign translated = (hold_status == STATUS_OK);
+
+  // response register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wrsp_want <= '0;
+    end else if (send_load) begin
+      wrsp_want <= hold_valid ? (PORTS'(1) << hold_port) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_load & hold_valid) begin
+      wrsp_port <= hold_port;
+      wrsp_rid <= hold_rid;
+      wrsp_ppn <= translated ? hold_ppn : '0;
+      wrsp_size <= translated ? hold_size : 2'd0;
+      wrsp_perm <= translated ? hold_perm : 2'd0;
+      wrsp_status <= checked_status;
+      send_stale <= hold_stale;
+    end
+  end
+
+  assign stale_pending = (hold_valid & hold_stale) | (send_valid & send_stale);
+  assign fault_event = wrsp_valid & (wrsp_status != STATUS_OK);
+  assign busy = search_valid | hold_valid | send_valid | answered;
+
+endmodule

@@ -138,6 +138,7 @@ module tlb_walk
   logic [WALKERS-1:0] walker_match;
   logic [WALKERS-1:0] walker_active;
   logic [WALKERS-1:0] walker_stale;
+  logic [WALKERS-1:0] walker_cache_allowed;
   logic [WALKERS-1:0] walker_done;
   logic [WALKERS-1:0] walker_pending;
   logic [WALKERS-1:0] walker_read_request;
@@ -329,6 +330,7 @@ module tlb_walk
       .clk(clk_group[i / GROUP_SIZE]),
       .rst(rst),
       .cfg_fill_en(cfg_fill_en),
+      .cfg_walk_cache_en(cfg_walk_cache_en),
       .merge_vmid(copy_vmid[i / GROUP_SIZE]),
       .merge_vpn(copy_vpn[i / GROUP_SIZE]),
       .merge_way(copy_way[i / GROUP_SIZE]),
@@ -359,6 +361,7 @@ module tlb_walk
       .fill_done(fill_done[i]),
       .answer(answer[i]),
       .active(walker_active[i]),
+      .cache_allowed(walker_cache_allowed[i]),
       .stale(walker_stale[i]),
       .done(walker_done[i]),
       .pending(walker_pending[i]),
@@ -425,6 +428,7 @@ module tlb_walk
     .walker_vmid(walker_vmid),
     .walker_vpn(walker_vpn),
     .walker_stale(walker_stale),
+    .walker_cache_allowed(walker_cache_allowed),
     .walker_waiting(walker_waiting),
     .step_valid(step_valid),
     .step_walker(step_walker),

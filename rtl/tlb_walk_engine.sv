@@ -52,6 +52,7 @@ module tlb_walk_engine
   input  logic [WALKERS-1:0][VMID_W-1:0] walker_vmid,
   input  logic [WALKERS-1:0][VPN_W-1:0] walker_vpn,
   input  logic [WALKERS-1:0] walker_stale,
+  input  logic [WALKERS-1:0] walker_cache_allowed,
   input  logic [WALKERS-1:0] walker_waiting,
 
   output logic step_valid,
@@ -77,6 +78,7 @@ module tlb_walk_engine
   logic [WALKER_W-1:0] queue_walker [SETUP_DEPTH];
   logic [VMID_W-1:0] queue_vmid [SETUP_DEPTH];
   logic [VPN_W-1:0] queue_vpn [SETUP_DEPTH];
+  logic queue_cache_en [SETUP_DEPTH];
 
   assign setup_full = (used == 3'(SETUP_DEPTH));
   assign queue_ready = (used != 3'd0);
@@ -86,6 +88,7 @@ module tlb_walk_engine
       queue_walker[tail] <= push_walker;
       queue_vmid[tail] <= push_vmid;
       queue_vpn[tail] <= push_vpn;
+      queue_cache_en[tail] <= cfg_walk_cache_en;
     end
   end
 
@@ -144,7 +147,7 @@ module tlb_walk_engine
   assign pop = !reenter & queue_ready & vmid_read_ready;
   assign vmid_read = pop;
   assign vmid_read_vmid = queue_vmid[head];
-  assign probe_valid = reenter | (pop & cfg_walk_cache_en);
+  assign probe_valid = reenter | (pop & queue_cache_en[head]);
   assign probe_level = reenter ? next_level : 2'd3;
   assign probe_vmid = reenter ? s2_vmid : queue_vmid[head];
   assign probe_vpn = reenter ? s2_vpn : queue_vpn[head];
@@ -227,6 +230,7 @@ module tlb_walk_engine
   logic [VMID_W-1:0] beat_vmid;
   logic [VPN_W-1:0] beat_vpn;
   logic beat_stale;
+  logic beat_cache_allowed;
   logic half;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] pte;
@@ -242,6 +246,7 @@ module tlb_walk_engine
   assign beat_vmid = walker_vmid[beat_id];
   assign beat_vpn = walker_vpn[beat_id];
   assign beat_stale = walker_stale[beat_id];
+  assign beat_cache_allowed = walker_cache_allowed[beat_id];
   assign beat_known = beat_valid & (int'(beat_id) < WALKERS) & walker_waiting[beat_id];
 
   always_comb begin
@@ -309,7 +314,7 @@ module tlb_walk_engine
     if (rst) begin
       cache_fill_held <= 1'b0;
     end else begin
-      cache_fill_held <= beat_known & !next_end & cfg_walk_cache_en & !beat_stale & !window_valid;
+      cache_fill_held <= beat_known & !next_end & beat_cache_allowed & !beat_stale & !window_valid;
     end
   end
 

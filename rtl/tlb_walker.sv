@@ -6,6 +6,7 @@ module tlb_walker
   input  logic clk,
   input  logic rst,
   input  logic cfg_fill_en,
+  input  logic cfg_walk_cache_en,
 
   input  logic [VMID_W-1:0] merge_vmid,
   input  logic [VPN_W-1:0] merge_vpn,
@@ -42,6 +43,7 @@ module tlb_walker
   input  logic answer,
 
   output logic active,
+  output logic cache_allowed,
   output logic stale,
   output logic done,
   output logic pending,
@@ -79,6 +81,7 @@ module tlb_walker
   walk_state_t state;
   fill_state_t fill_state;
   logic faulted;
+  logic fill_allowed;
   logic [COUNT_W-1:0] count;
   logic joined;
   logic setup_hit;
@@ -173,13 +176,21 @@ module tlb_walker
     end
   end
 
+  // configuration of this walk, taken at allocation
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      fill_allowed <= cfg_fill_en;
+      cache_allowed <= cfg_walk_cache_en;
+    end
+  end
+
   // fill
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_state <= FILL_NONE;
     end else if (alloc) begin
       fill_state <= FILL_NONE;
-    end else if (step_leaf & cfg_fill_en & !stale) begin
+    end else if (step_leaf & fill_allowed & !stale) begin
       fill_state <= FILL_WANT;
     end else if ((fill_state == FILL_WANT) & stale) begin
       fill_state <= FILL_NONE;

@@ -1,0 +1,1081 @@
+// hit rate and hit latency with requests spread over the banks
+
+task automatic hit_stream_pass(logic [35:0] pages [4][64], int count, output real rate, output longint latency);
+  int first;
+  int reads_before;
+  first = model.responses_total;
+  reads_before = reads_total;
+  model.latency_max = 0;
+  model.measure_latency = 1;
+  for (int k = 0; k < count; k++) begin
+    for (int p = 0; p < 4; p++) send(p, 1, pages[p][k % 64], ACCESS_READ, 1);
+  end
+  wait_quiet();
+  model.measure_latency = 0;
+  rate = response_rate(first);
+  latency = model.latency_max;
+  if (reads_total != reads_before) fail($sformatf("hit stream made %0d table reads", reads_total - reads_before));
+endtask
+
+task automatic test_hit_stream();
+  logic [35:0] rotating [4][64];
+  logic [35:0] fixed [4][64];
+  logic [35:0] base;
+  real rate_rotating;
+  real rate_fixed;
+  longint latency_rotating;
+  longint latency_fixed;
+  longint probe_latency;
+  longint latency;
+  int reads;
+
+  watchdog_cycles = 40000;
+  bind_vmid(1);
+  base = 36'h0_3c00_0000;
+
+  // port p uses sets 64p to 64p+63, on banks that no other port uses in the same step
+  for (int p = 0; p < 4; p++) begin
+    for (int j = 0; j < 64; j++) begin
+      rotating[p][j] = base | (36'(64 * p + j) << 3) | 36'((2 * p + j) % 8);
+      fixed[p][j] = base | (36'(64 * p + j) << 3) | 36'(2 * p);
+      map4k(1, rotating[p][j]);
+      map4k(1, fixed[p][j]);
+    end
+  end
+  for (int p = 0; p < 4; p++) begin
+    for (int j = 0; j < 64; j++) begin
+      send(p, 1, rotating[p][j]);
+      send(p, 1, fixed[p][j]);
+    end
+  end
+  wait_quiet();
+
+  // uncontended hits, one at a time
+  probe_latency = 0;
+  for (int i = 0; i < 16; i++) begin
+    probe(i % 4, 1, rotating[i % 4][i * 3], reads, latency);
+    if (reads != 0) fail($sformatf("probe of a filled page made %0d table reads", reads));
+    if (latency > probe_latency) probe_latency = latency;
+  end
+
+  hit_stream_pass(rotating, 1500, rate_rotating, latency_rotating);
+  hit_stream_pass(fixed, 1500, rate_fixed, latency_fixed);
+
+  if (latency_rotating > 7 || latency_fixed > 7) begin
+    fail($sformatf("hit latency in the stream reached %0d and %0d cycles", latency_rotating, latency_fixed));
+  end
+  figure_real("hits_per_cycle", rate_rotating < rate_fixed ? rate_rotating : rate_fixed);
+  figure_real("hits_per_cycle_rotating", rate_rotating);
+  figure_real("hits_per_cycle_fixed_bank", rate_fixed);
+  figure_int("hit_latency_cycles", probe_latency);
+  figure_int("hit_latency_stream_cycles", latency_rotating > latency_fixed ? latency_rotating : latency_fixed);
+endtask
+
+// walker occupancy with a 400-cycle memory and one table read per walk
+
+task automatic miss_stream_pass(int vmid, logic [26:0] region, int walks, output real interval);
+  int first;
+  int reads_before;
+  int lo;
+  int hi;
+  logic [35:0] vpn;
+  first = model.responses_total;
+  reads_before = reads_total;
+  for (int n = 0; n < walks; n++) begin
+    vpn = page_of(region + 27'(n % 8), 1 + n / 8);
+    send(n % 4, vmid, vpn);
+  end
+  wait_quiet(80000);
+  lo = first + walks / 6;
+  hi = first + walks - walks / 12;
+  interval = real'(model.responses_at[hi] - model.responses_at[lo]) / real'(hi - lo);
+  if (reads_total - reads_before != walks) begin
+    fail($sformatf("%0d walks made %0d table reads with the walk cache warm", walks, reads_total - reads_before));
+  end
+endtask
+
+task automatic warm_regions(int vmid, logic [26:0] region, int regions, int pages);
+  for (int r = 0; r < regions; r++) begin
+    for (int i = 0; i < pages; i++) map4k(vmid, page_of(region + 27'(r), i));
+  end
+  latency_min = 20;
+  latency_max = 20;
+  for (int r = 0; r < regions; r++) send(r % 4, vmid, page_of(region + 27'(r), 0));
+  wait_quiet();
+endtask
+
+task automatic test_miss_stream();
+  logic [26:0] region;
+  real interval;
+  watchdog_cycles = 40000;
+  bind_vmid(2);
+  region = 27'h0ab_c000;
+  warm_regions(2, region, 8, 100);
+
+  latency_min = 400;
+  latency_max = 400;
+  reads_outstanding_max = 0;
+  miss_stream_pass(2, region, 680, interval);
+  if (reads_outstanding_max != WALKERS) begin
+    fail($sformatf("at most %0d reads were outstanding, with %0d walkers", reads_outstanding_max, WALKERS));
+  end
+  figure_real("miss_interval_cycles", interval);
+  figure_int("walkers", WALKERS);
+  figure_real("walk_occupancy_cycles", interval * WALKERS);
+endtask
+// sustained mix of hits, merges and walks, whose activity gives the power figure
+
+task automatic test_workload();
+  longint start_edge;
+  longint start_requests;
+  int start_responses;
+  int start_reads;
+  watchdog_cycles = 60000;
+  bind_vmid(3);
+  bind_vmid(4);
+  bind_vmid(5, 1);
+  add_pool(3, 27'h012_3400, 6, 40, 60);
+  add_pool(4, 27'h045_6700, 6, 40, 60);
+  add_pool(5, 27'h000_1200, 6, 40, 60);
+  latency_min = 30;
+  latency_max = 30;
+  warm_pools();
+
+  latency_min = 150;
+  latency_max = 250;
+  traffic_rate = 75;
+  traffic_hot = 86;
+  traffic_merge = 8;
+  run_traffic(600);
+
+  start_edge = edge_count;
+  start_requests = traffic_requests;
+  start_responses = model.responses_total;
+  start_reads = reads_total;
+  figure_real("workload_from_ns", $realtime);
+  for (int block = 0; block < 4; block++) begin
+    run_traffic(1500);
+    command(CMD_INV_VA, 3, 64'(hot_pages[3][block * 7]), 0);
+  end
+  figure_real("workload_to_ns", $realtime);
+  figure_real("workload_responses_per_cycle", real'(model.responses_total - start_responses) / real'(edge_count - start_edge));
+  figure_real("workload_reads_per_cycle", real'(reads_total - start_reads) / real'(edge_count - start_edge));
+  figure_int("workload_cycles", edge_count - start_edge);
+  wait_quiet();
+endtask
+
+// clock running and no traffic, for the idle power comparison
+
+task automatic test_idle();
+  logic [35:0] pages [$];
+  int responses;
+  int reads;
+  watchdog_cycles = 20000;
+  bind_vmid(6);
+  for (int i = 0; i < 64; i++) begin
+    pages.push_back(page_of(27'h0c0_0000 + 27'(i / 16), i * 9));
+    map4k(6, pages[i]);
+    send(i % 4, 6, pages[i]);
+  end
+  wait_quiet();
+  tick(50);
+
+  responses = model.responses_total;
+  reads = reads_total;
+  expect_open_idle = 1;
+  figure_real("idle_from_ns", $realtime);
+  tick(8000);
+  figure_real("idle_to_ns", $realtime);
+  expect_open_idle = 0;
+  if (model.responses_total != responses || reads_total != reads) fail("the idle block answered or read something");
+
+  // still alive afterwards
+  for (int i = 0; i < 16; i++) send(i % 4, 6, pages[i * 4]);
+  wait_quiet();
+  if (reads_total != reads) fail("filled pages were read again after the idle stretch");
+endtask
+
+// many ports and requests on few pages
+
+task automatic test_merge_storm();
+  logic [26:0] region;
+  logic [35:0] few [4];
+  logic [35:0] many [60];
+  longint word;
+  int limit;
+  watchdog_cycles = 40000;
+  bind_vmid(7);
+  region = 27'h077_0000;
+  warm_regions(7, region, 8, 120);
+  latency_min = 400;
+  latency_max = 400;
+
+  // the same page on every port in one cycle, then four pages from every port
+  for (int i = 0; i < 4; i++) few[i] = page_of(region + 27'(i), 10 + i * 9);
+  clear_read_counts();
+  for (int p = 0; p < 4; p++) send(p, 7, few[0]);
+  tick(2);
+  for (int c = 0; c < 700; c++) begin
+    for (int p = 0; p < 4; p++) begin
+      if (request_queue[p].size() < 2) send(p, 7, few[random.below(4)], pick_kind());
+    end
+    tick();
+  end
+  wait_quiet();
+  for (int i = 0; i < 4; i++) begin
+    word = model.entry_word(7, few[i], 3);
+    if (!reads_of_word.exists(word)) fail($sformatf("page %09h was never walked", few[i]));
+    else if (reads_of_word[word] > 2) fail($sformatf("page %09h was walked %0d times in a storm of joins", few[i], reads_of_word[word]));
+  end
+  figure_int("storm_reads_few_pages", reads_total);
+
+  // every walker busy, the pending-request table full
+  for (int i = 0; i < 60; i++) many[i] = page_of(region + 27'(i % 8), 20 + i);
+  clear_read_counts();
+  reads_outstanding_max = 0;
+  for (int round = 0; round < 4; round++) begin
+    for (int i = 0; i < 60; i++) send((i + round) % 4, 7, many[i], ACCESS_READ);
+  end
+  wait_quiet(20000);
+  if (reads_outstanding_max != WALKERS) begin
+    fail($sformatf("%0d reads outstanding at most, with %0d walkers and 60 pages", reads_outstanding_max, WALKERS));
+  end
+  foreach (many[i]) begin
+    word = model.entry_word(7, many[i], 3);
+    if (reads_of_word.exists(word) && reads_of_word[word] > 2) fail($sformatf("page %09h was walked %0d times", many[i], reads_of_word[word]));
+  end
+  figure_int("storm_reads_many_pages", reads_total);
+
+  // the same storm with one port slow to take responses
+  latency_min = 50;
+  latency_max = 300;
+  rsp_ready_percent[1] = 10;
+  for (int i = 0; i < 60; i++) many[i] = page_of(region + 27'(i % 8), 90 + i / 2);
+  for (int round = 0; round < 5; round++) begin
+    for (int i = 0; i < 60; i++) send((i + round) % 4, 7, many[i], pick_kind());
+  end
+  wait_quiet(40000);
+  rsp_ready_percent[1] = 100;
+endtask
+
+// invalidates and rebinds under traffic
+
+function automatic void note_pages(int vmid, ref longint pages [$]);
+  pages.delete();
+  foreach (model.page_vmid[page]) begin
+    if (model.page_vmid[page] == vmid && !model.page_released.exists(page)) pages.push_back(page);
+  end
+endfunction
+
+// after the acknowledge the driver reuses the old table pages
+function automatic void release_pages(longint pages [$]);
+  foreach (pages[i]) begin
+    model.page_released[pages[i]] = 1;
+    for (int e = 0; e < 512; e += 37) begin
+      model.memory[(pages[i] << 9) | longint'(e)] = model.make_leaf(28'(random.next()), 1, 1, 0, 1);
+    end
+  end
+endfunction
+
+task automatic remap_pool(int vmid, int salt, int count);
+  for (int i = 0; i < count && i < hot_pages[vmid].size(); i++) map4k(vmid, hot_pages[vmid][i], 1, 1, salt);
+  for (int i = 0; i < count && i < cold_pages[vmid].size(); i++) map4k(vmid, cold_pages[vmid][i], 1, 0, salt);
+  model.refresh();
+endtask
+
+task automatic stale_walk_case(int vmid, logic [26:0] region, bit use_rebind);
+  longint old_pages [$];
+  logic [35:0] vpn;
+  for (int i = 0; i < 8; i++) begin
+    vpn = page_of(region + 27'(i * 613), i);
+    map4k(vmid, vpn, 1, 1, 1);
+    model.track(6'(vmid), vpn);
+  end
+  latency_min = 120;
+  latency_max = 120;
+  note_pages(vmid, old_pages);
+
+  // walks with three reads to go when the command is accepted
+  read_watch_page = longint'(model.plan_base[vmid]);
+  read_watch_edge = -1;
+  for (int i = 0; i < 8; i++) send(i % 4, vmid, page_of(region + 27'(i * 613), i), ACCESS_READ);
+  while (read_watch_edge < 0) tick();
+  tick(30);
+  if (use_rebind) begin
+    model.plan_vmid(vmid, 0, 4'(vmid + 1), 3'(vmid + 2));
+    for (int i = 0; i < 8; i++) map4k(vmid, page_of(region + 27'(i * 613), i), 1, 1, 2);
+    rebind(vmid, 0);
+  end else begin
+    // a new level-1 subtree under the same root
+    for (int i = 0; i < 8; i++) begin
+      vpn = page_of(region + 27'(i * 613), i);
+      model.write_entry(vmid, vpn, 0, 64'h0);
+    end
+    for (int i = 0; i < 8; i++) map4k(vmid, page_of(region + 27'(i * 613), i), 1, 1, 3);
+    model.refresh();
+    command(CMD_INV_VMID, vmid, 64'h0, 0);
+  end
+  wait_commands();
+  if (use_rebind) begin
+    release_pages(old_pages);
+  end else begin
+    longint stale_pages [$];
+    foreach (old_pages[i]) begin
+      if (old_pages[i] != longint'(model.plan_base[vmid])) stale_pages.push_back(old_pages[i]);
+    end
+    release_pages(stale_pages);
+  end
+  for (int i = 0; i < 8; i++) send((i + 1) % 4, vmid, page_of(region + 27'(i * 613), i), ACCESS_READ);
+  wait_quiet();
+  read_watch_page = -1;
+endtask
+
+task automatic test_commands();
+  longint old_pages [$];
+  watchdog_cycles = 90000;
+  bind_vmid(8);
+  bind_vmid(9);
+  bind_vmid(10, 1);
+  add_pool(8, 27'h018_0000, 4, 32, 70);
+  add_pool(9, 27'h019_0000, 4, 32, 70);
+  add_pool(10, 27'h000_0a00, 4, 32, 70);
+  track_pools();
+  latency_min = 30;
+  latency_max = 30;
+  warm_pools();
+  latency_min = 40;
+  latency_max = 120;
+  traffic_rate = 60;
+  run_traffic(300);
+
+  // INV_VA of a changed page, and of a page that did not change
+  map4k(8, hot_pages[8][0], 1, 1, 5);
+  model.refresh();
+  command(CMD_INV_VA, 8, 64'(hot_pages[8][0]), 0);
+  traffic_until_commands();
+  command(CMD_INV_VA, 9, 64'(hot_pages[9][1]), 0);
+  traffic_until_commands();
+
+  // INV_VMID with the acknowledge held back long after the sweeps
+  remap_pool(9, 6, 20);
+  ack_hold_cycles = 500;
+  command(CMD_INV_VMID, 9, 64'h0, 0);
+  traffic_until_commands();
+  ack_hold_cycles = 0;
+
+  // REBIND to new tables, old tables reused after the acknowledge
+  note_pages(10, old_pages);
+  model.plan_vmid(10, 1, 4'hc, 3'h5);
+  for (int i = 0; i < hot_pages[10].size(); i++) map4k(10, hot_pages[10][i], 1, 1, 7);
+  for (int i = 0; i < cold_pages[10].size(); i++) map4k(10, cold_pages[10][i], 0, 1, 7);
+  rebind(10, 0);
+  traffic_until_commands();
+  release_pages(old_pages);
+  run_traffic(300);
+
+  // INV_ALL after changes in two VMIDs, acknowledge taken at random
+  remap_pool(8, 8, 16);
+  remap_pool(9, 8, 16);
+  ack_ready_percent = 20;
+  command(CMD_INV_ALL, 0, 64'h0, 0);
+  traffic_until_commands();
+
+  // back-to-back commands of every kind
+  for (int i = 0; i < 8; i++) begin
+    int vmid;
+    vmid = 8 + i % 3;
+    remap_pool(vmid, 9 + i, 4);
+    case (i % 4)
+      0: command(CMD_INV_VA, vmid, 64'(hot_pages[vmid][0]), 0);
+      1: command(CMD_INV_VMID, vmid, 64'h0, 0);
+      2: command(CMD_REBIND, vmid, rebind_arg(vmid), 0);
+      default: command(CMD_INV_ALL, 0, 64'h0, 0);
+    endcase
+  end
+  traffic_until_commands();
+  ack_ready_percent = 100;
+  run_traffic(200);
+  wait_quiet();
+
+  // a walk with reads to go when the command arrives
+  bind_vmid(11);
+  stale_walk_case(11, 27'h111_0000, 1);
+  bind_vmid(12);
+  stale_walk_case(12, 27'h222_0000, 0);
+endtask
+
+// large pages and faults of every kind
+
+function automatic xlate_t expect_ok(logic [27:0] ppn, int size, bit write, bit exec);
+  xlate_t value;
+  value.status = STATUS_OK;
+  value.size = 2'(size);
+  value.perm = {exec, write};
+  value.ppn = ppn;
+  return value;
+endfunction
+
+function automatic xlate_t expect_status(int status);
+  xlate_t value;
+  value = '0;
+  value.status = 2'(status);
+  return value;
+endfunction
+
+task automatic expect_no_reads(int port, int vmid, logic [35:0] vpn, int status);
+  int reads;
+  longint latency;
+  wait_quiet();
+  send_expect(port, vmid, vpn, ACCESS_READ, expect_status(status));
+  probe(port, vmid, vpn, reads, latency);
+  if (reads != 0) fail($sformatf("VMID %0d vpn %09h made %0d table reads", vmid, vpn, reads));
+endtask
+
+task automatic test_faults();
+  logic [35:0] vpn;
+  logic [35:0] base_vpn;
+  logic [27:0] ppn;
+  logic [26:0] region;
+  int reads;
+  longint latency;
+  watchdog_cycles = 60000;
+  bind_vmid(12);
+  bind_vmid(14, 1);
+  latency_min = 5;
+  latency_max = 200;
+
+  // 2 MB and 1 GB leaves, answered per 4 KB page
+  base_vpn = 36'h1_2340_0000;
+  model.map_page(12, base_vpn, 2, 28'h9a_bc00, 1, 0);
+  model.map_page(12, base_vpn + 36'h4_0000, 1, 28'h7c0_0000, 0, 1);
+  model.map_page(14, 36'h000_0400, 2, 28'h55_5000, 1, 1);
+  model.map_page(14, 36'h004_0000, 1, 28'h3c0_0000, 1, 0);
+  for (int i = 0; i < 6; i++) begin
+    logic [35:0] offset;
+    offset = 36'((i * 36'h0_0077) % 512);
+    send_expect(i % 4, 12, base_vpn + offset, i % 4, response_of(expect_ok(28'h9a_bc00 | 28'(offset), 1, 1, 0), 2'(i % 4)));
+    offset = 36'((i * 36'h0_7777) % 36'h4_0000);
+    send_expect(i % 4, 12, base_vpn + 36'h4_0000 + offset, i % 4,
+                response_of(expect_ok(28'h7c0_0000 | 28'(offset), 2, 0, 1), 2'(i % 4)));
+    send(i % 4, 14, 36'h000_0400 + 36'(i * 61), i % 4);
+    send(i % 4, 14, 36'h004_0000 + 36'(i * 36'h1_2345 % 36'h4_0000), i % 4);
+  end
+  wait_quiet();
+
+  // unbound VMID and a 3-level VMID with high VPN bits: no table read
+  expect_no_reads(0, 13, 36'h0_0000_1000, STATUS_XLATE_FAULT);
+  expect_no_reads(1, 14, 36'h8_0000_0400, STATUS_XLATE_FAULT);
+
+  // invalid entry at each level, and a leaf at level 0
+  for (int level = 0; level < 4; level++) begin
+    vpn = {9'(100 + level), 9'(level * 3 + 1), 9'(level * 5 + 2), 9'(level * 7 + 3)};
+    model.write_entry(12, vpn, level, 64'h0);
+    model.refresh();
+    send_expect(level, 12, vpn, ACCESS_READ, expect_status(STATUS_XLATE_FAULT));
+  end
+  vpn = {9'(120), 27'h123_4567};
+  model.write_entry(12, vpn, 0, model.make_leaf(28'h123_4567, 1, 1, 1, 1));
+  model.refresh();
+  send_expect(0, 12, vpn, ACCESS_READ, expect_status(STATUS_XLATE_FAULT));
+
+  // leaf bit at level 3 is ignored
+  vpn = 36'h2_0000_0042;
+  model.write_entry(12, vpn, 3, model.make_leaf(28'h0ab_cdef, 1, 1, 1, 1));
+  model.refresh();
+  send_expect(1, 12, vpn, ACCESS_READ, expect_ok(28'h0ab_cdef, 0, 1, 1));
+  wait_quiet();
+
+  // permission faults by access type, on a miss and on a hit
+  for (int perm = 0; perm < 4; perm++) begin
+    vpn = 36'h3_0000_0100 + 36'(perm * 8);
+    model.map_page(12, vpn, 3, 28'h0f0_0000 + 28'(perm), perm[0], perm[1]);
+    model.refresh();
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        send_expect(kind, 12, vpn, kind, response_of(expect_ok(28'h0f0_0000 + 28'(perm), 0, perm[0], perm[1]), 2'(kind)));
+      end
+      wait_quiet();
+    end
+  end
+
+  // bus error on the table read of each level
+  model.plan_vmid(15, 0, 4'h2, 3'h1);
+  model.page_error[longint'(model.plan_base[15])] = 1;
+  rebind(15);
+  send_expect(2, 15, 36'h0_0000_7000, ACCESS_READ, expect_status(STATUS_BUS_ERROR));
+  for (int level = 1; level < 4; level++) begin
+    vpn = {9'(200 + level), 9'(level * 11), 9'(level * 13), 9'(level * 17)};
+    map4k(12, vpn);
+    model.page_error[longint'(model.entry_table(12, vpn, level))] = 1;
+    model.refresh();
+    send_expect(level, 12, vpn, ACCESS_READ, expect_status(STATUS_BUS_ERROR));
+    send_expect((level + 1) % 4, 12, vpn, ACCESS_WRITE, expect_status(STATUS_BUS_ERROR));
+  end
+  wait_quiet();
+
+  // beats out of order across many walks
+  region = 27'h333_0000;
+  for (int i = 0; i < 96; i++) begin
+    vpn = page_of(region + 27'(i % 12), i);
+    map4k(12, vpn, i % 2, i % 3 == 0, 0);
+    send(i % 4, 12, vpn, pick_kind());
+  end
+  wait_quiet();
+
+  duplicate_case();
+  fault_retry_case();
+endtask
+
+// a PTE changed between two walks of one page, with no invalidate
+task automatic duplicate_case();
+  logic [35:0] page;
+  logic [35:0] filler;
+  logic [27:0] first_ppn;
+  logic [27:0] second_ppn;
+  longint leaf_page;
+  for (int n = 0; n < 4; n++) begin
+    page = {9'(300 + n), 9'(7), 9'(n * 40 + 1), 9'(n * 8 + 5)};
+    first_ppn = 28'h0d0_0000 + 28'(n);
+    second_ppn = 28'h0e0_0000 + 28'(n);
+    model.map_page(12, page, 3, first_ppn, 1, 1);
+
+    // fill the four ways of the set with other pages
+    for (int w = 0; w < 4; w++) begin
+      filler = {page[35:11] + 25'(w + 1) * 25'h1001, page[10:0]};
+      map4k(12, filler);
+      send(w, 12, filler);
+    end
+    model.refresh();
+    wait_quiet();
+
+    latency_min = 60;
+    latency_max = 60;
+    leaf_page = longint'(model.entry_table(12, page, 3));
+    read_watch_page = leaf_page;
+    read_watch_edge = -1;
+    send(0, 12, page);
+    while (read_watch_edge < 0) tick();
+    model.map_page(12, page, 3, second_ppn, 1, 1);
+    model.refresh();
+    tick(50);
+    for (int c = 0; c < 30; c++) begin
+      for (int p = 0; p < 4; p++) send(p, 12, page, ACCESS_READ);
+      tick();
+    end
+    wait_quiet();
+    for (int c = 0; c < 40; c++) send(c % 4, 12, page, ACCESS_READ);
+    wait_quiet();
+    command(CMD_INV_VA, 12, 64'(page));
+    send_expect(1, 12, page, ACCESS_READ, expect_ok(second_ppn, 0, 1, 1));
+    wait_quiet();
+  end
+  read_watch_page = -1;
+  latency_min = 5;
+  latency_max = 200;
+endtask
+
+// a faulting page mapped while its walk waits to answer
+task automatic fault_retry_case();
+  logic [26:0] region;
+  logic [35:0] faulting;
+  logic [35:0] other;
+  logic [35:0] resident [7];
+  xlate_t mapped;
+  longint leaf_word;
+  region = 27'h444_0000;
+  for (int i = 0; i < 40; i++) map4k(12, page_of(region, i));
+  faulting = page_of(region, 100);
+  model.write_entry(12, faulting, 3, 64'h0);
+  model.refresh();
+  for (int i = 0; i < 7; i++) begin
+    resident[i] = page_of(region, 10 + i);
+    send(1, 12, resident[i]);
+  end
+  send(1, 12, page_of(region, 0));
+  wait_quiet();
+
+  // fill every slot of port 0's response queue while the faulting walk is out
+  latency_min = 200;
+  latency_max = 200;
+  rsp_ready_percent[0] = 0;
+  other = page_of(region, 30);
+  send(0, 12, other);
+  tick(3);
+  send(0, 12, faulting);
+  tick(3);
+  for (int i = 0; i < 7; i++) send(0, 12, resident[i]);
+  leaf_word = model.entry_word(12, faulting, 3);
+  beat_watch_word = leaf_word;
+  beat_watch_edge = -1;
+  while (beat_watch_edge < 0) tick();
+  tick(20);
+
+  // the page is mapped, so a new miss walks again
+  model.map_page(12, faulting, 3, 28'h0fa_0000, 1, 0);
+  model.refresh();
+  mapped = expect_ok(28'h0fa_0000, 0, 1, 0);
+  latency_min = 20;
+  latency_max = 20;
+  tick(5);
+  send_expect(2, 12, faulting, ACCESS_READ, mapped);
+  // port 2 may wait for port 0, since the specification does not keep walk responses of ports apart
+  begin
+    int guard;
+    guard = 0;
+    while (!(reads_of_word.exists(leaf_word) && reads_of_word[leaf_word] >= 2) && guard < 2000) begin
+      tick();
+      guard++;
+    end
+    if (guard >= 2000) fail("a miss after the mapping made no new table read of the page");
+  end
+  rsp_ready_percent[0] = 100;
+  wait_quiet();
+  beat_watch_word = -1;
+  latency_min = 5;
+  latency_max = 200;
+endtask
+
+// back-pressure on every ready
+
+task automatic test_backpressure();
+  watchdog_cycles = 60000;
+  bind_vmid(16);
+  bind_vmid(17);
+  add_pool(16, 27'h016_0000, 4, 32, 60);
+  add_pool(17, 27'h017_0000, 4, 32, 60);
+  track_pools();
+  latency_min = 30;
+  latency_max = 30;
+  warm_pools();
+
+  latency_min = 20;
+  latency_max = 150;
+  rsp_ready_percent = '{50, 70, 40, 20};
+  arready_percent = 40;
+  ack_ready_percent = 25;
+  request_gap_percent = 30;
+  traffic_rate = 80;
+  for (int block = 0; block < 6; block++) begin
+    run_traffic(400);
+    remap_pool(16 + block % 2, 20 + block, 6);
+    case (block % 4)
+      0: command(CMD_INV_VA, 16, 64'(hot_pages[16][block]), 0);
+      1: command(CMD_INV_VMID, 17, 64'h0, 0);
+      2: command(CMD_REBIND, 16, rebind_arg(16), 0);
+      default: command(CMD_INV_ALL, 0, 64'h0, 0);
+    endcase
+    traffic_until_commands();
+  end
+
+  // one port stops taking responses while the others go on
+  rsp_ready_percent = '{100, 100, 0, 100};
+  run_traffic(1000);
+  rsp_ready_percent = '{100, 100, 100, 100};
+  run_traffic(200);
+  arready_percent = 100;
+  ack_ready_percent = 100;
+  request_gap_percent = 0;
+  wait_quiet();
+endtask
+
+// ring transactions that run while the sequence goes on
+
+function automatic int ring_post(bit write, logic [7:0] address, logic [15:0] data);
+  ring_job_t job;
+  job.write = write;
+  job.node = RING_NODE;
+  job.done = 0;
+  job.reserved = 2'(random.next());
+  job.address = address;
+  job.data = data;
+  job.id = ring_next_id++;
+  job.reset_after = -1;
+  ring_queue.push_back(job);
+  return job.id;
+endfunction
+
+task automatic ring_collect(int id, output logic [15:0] data);
+  int guard;
+  guard = 0;
+  while (!ring_result.exists(id)) begin
+    tick();
+    guard++;
+    if (guard > 40000) begin
+      fail("ring read never completed");
+      finish_run();
+    end
+  end
+  data = ring_result[id];
+  ring_result.delete(id);
+endtask
+
+// a core reset whose first cycle after the end carries a request on every port and a command
+task automatic reset_with_first_cycle(int length, int vmid);
+  longint release_edge;
+  for (int p = 0; p < 4; p++) request_queue[p].delete();
+  release_edge = edge_count + 1 + length;
+  core_reset_from = edge_count + 1;
+  core_reset_to = release_edge;
+  for (int p = 0; p < 4; p++) begin
+    present_from_edge[p] = release_edge;
+    send(p, vmid, hot_pages[vmid][p], ACCESS_READ);
+  end
+  command_present_from = release_edge;
+  rebind(vmid, 0);
+  tick(length + 1);
+  wait_open();
+  wait_commands();
+  rebind_all();
+  for (int p = 0; p < 4; p++) present_from_edge[p] = 0;
+  command_present_from = 0;
+endtask
+
+// walk cache and fill enables seen from the table reads of a fresh page requested twice
+localparam int CTRL_BOTH_ON = 0;
+localparam int CTRL_BOTH_OFF = 1;
+localparam int CTRL_MIXED = 2;
+localparam int CTRL_UNCLEAR = 3;
+
+task automatic ctrl_probe(int vmid, logic [35:0] fresh, output int state);
+  int first_reads;
+  int second_reads;
+  longint latency;
+  probe(0, vmid, fresh, first_reads, latency);
+  probe(1, vmid, fresh, second_reads, latency);
+  if (first_reads == 1 && second_reads == 0) state = CTRL_BOTH_ON;
+  else if (first_reads == 4 && second_reads == 4) state = CTRL_BOTH_OFF;
+  else if (first_reads == 4 && second_reads == 0) state = CTRL_UNCLEAR;
+  else state = CTRL_MIXED;
+  // a change of CTRL affects only later walks, so one walk sees one value
+  if (state == CTRL_MIXED) begin
+    fail($sformatf("page %09h took %0d then %0d table reads, so its walk used bits of two CTRL values", fresh, first_reads,
+                   second_reads));
+  end
+endtask
+
+task automatic test_resets_core();
+  logic [26:0] region;
+  logic [15:0] hits;
+  logic [15:0] misses;
+  logic [15:0] faults;
+  logic [15:0] data;
+  int ids [$];
+  int covered;
+  int reads;
+  int reads_second;
+  longint latency;
+  watchdog_cycles = 150000;
+  bind_vmid(20);
+  bind_vmid(21);
+  region = 27'h020_0000;
+  add_pool(20, region, 4, 24, 50);
+  add_pool(21, 27'h021_0000, 4, 24, 50);
+  latency_min = 20;
+  latency_max = 40;
+  warm_pools();
+  traffic_rate = 90;
+  traffic_hot = 40;
+  traffic_merge = 10;
+
+  // minimum-length resets in mid-traffic, started a few cycles after a table read
+  for (int i = 0; i < 12; i++) begin
+    int reads_start;
+    run_traffic(150);
+    reads_start = reads_total;
+    while (reads_total == reads_start) begin
+      traffic_cycle();
+      tick();
+    end
+    for (int c = 0; c < i % 6; c++) begin
+      traffic_cycle();
+      tick();
+    end
+    reset_with_first_cycle(16, 20 + i % 2);
+  end
+  covered = 0;
+  for (int offset = -4; offset <= 4; offset++) if (reads_near_reset.exists(offset)) covered++;
+  figure_int("reset_read_offsets_covered", covered);
+  wait_quiet();
+
+  // both resets together at their minimum lengths
+  run_traffic(100);
+  ring_reset(8);
+  reset_with_first_cycle(16, 20);
+  wait_quiet();
+
+  // the ring leaves reset long after the core
+  run_traffic(100);
+  ring_reset(110);
+  wait_ring(10);
+  reset_with_first_cycle(16, 21);
+  if (ports_open_edge <= ring_release_clk_edge) fail("ports opened before the late ring reset ended");
+  wait_quiet();
+
+  // the ring reset begins just after the core reset
+  run_traffic(100);
+  ring_reset(60);
+  reset_with_first_cycle(16, 20);
+  wait_quiet();
+
+  // a core reset in each phase of a snapshot transfer
+  traffic_rate = 60;
+  traffic_hot = 80;
+  for (int k = 0; k < 8; k++) begin
+    run_traffic(40 + 13 * k);
+    for (int i = 0; i <= k; i++) send(i % 4, 20, {9'h1ff, 27'(i * 8 + k)}, ACCESS_READ);
+    wait_quiet();
+    wait_ring(20);
+    ring_read(8'h09, hits);
+    ring_read(8'h0a, misses);
+    ring_read(8'h0c, faults);
+    if (16'(hits + misses) !== 16'(model.accepted_since_reset)) begin
+      fail($sformatf("HITS %0d and MISSES %0d do not add up to the %0d requests since the core reset", hits, misses,
+                     model.accepted_since_reset));
+    end
+    if (faults !== 16'(model.faults_since_reset)) fail($sformatf("FAULTS reads %0d, expected %0d", faults, model.faults_since_reset));
+    ids.delete();
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(ring_post(0, 8'h09, 16'h0));
+      ids.push_back(ring_post(0, 8'h0a, 16'h0));
+      ids.push_back(ring_post(0, 8'h0c, 16'h0));
+    end
+    tick(11 * k + 3);
+    core_reset(16);
+    foreach (ids[i]) begin
+      logic [15:0] old_value;
+      ring_collect(ids[i], data);
+      old_value = (i % 3 == 0) ? hits : (i % 3 == 1) ? misses : faults;
+      if (data !== old_value && data !== 16'h0) begin
+        fail($sformatf("ring read around a core reset returned %04h, neither the last snapshot %04h nor zero", data, old_value));
+      end
+    end
+    rebind_all();
+  end
+
+  // a core reset in each phase of a configuration load
+  for (int k = 0; k < 6; k++) begin
+    int state;
+    ring_write(8'h01, 16'h0000);
+    tick(k * 9);
+    core_reset(16);
+    rebind_all();
+    wait_ring(14);
+    probe(2, 20, page_of(region, 200 + k), reads, latency);
+    ctrl_probe(20, page_of(region, 300 + k), state);
+    if (state != CTRL_BOTH_OFF) fail($sformatf("CTRL 0 was not loaded after a core reset %0d cycles after the write", k * 9));
+    ring_configure(8'h01, 16'h0003);
+  end
+  traffic_rate = 60;
+  run_traffic(200);
+  wait_quiet();
+endtask
+
+task automatic test_resets_ring();
+  logic [26:0] region;
+  int fresh;
+  int accepted_start;
+  int commands_start;
+  int state;
+  int last_state;
+  int reads;
+  longint latency;
+  longint release_seen;
+  watchdog_cycles = 150000;
+  bind_vmid(22);
+  region = 27'h022_0000;
+  add_pool(22, 27'h023_0000, 4, 24, 60);
+  latency_min = 20;
+  latency_max = 20;
+  warm_regions(22, region, 1, 500);
+  warm_pools();
+  fresh = 1;
+
+  // ring reset alone with the block idle, then under traffic
+  ring_configure(8'h01, 16'h0000);
+  ring_configure(8'h02, 16'd16);
+  expect_open_idle = 1;
+  ring_reset(8);
+  wait_ring(30);
+  expect_open_idle = 0;
+  ring_expect(8'h01, 16'h0003);
+  ring_expect(8'h02, 16'd48);
+  probe(0, 22, page_of(region, fresh++), reads, latency);
+  ctrl_probe(22, page_of(region, fresh++), state);
+  if (state != CTRL_BOTH_ON) fail("the core did not take the reset CTRL after a ring reset");
+
+  traffic_rate = 70;
+  run_traffic(100);
+  ring_configure(8'h01, 16'h0002);
+  run_traffic(50);
+  ring_reset(8);
+  run_traffic(400);
+  wait_quiet();
+  ring_expect(8'h01, 16'h0003);
+
+  // ring reset in each phase of a configuration load: old or new value, never a mix
+  for (int k = 0; k < 12; k++) begin
+    logic [15:0] ignored;
+    ring_access(1, 8'h01, 16'h0000, ignored, k);
+    while (!ring_reset_low) tick();
+
+    // a cold walk cache also reads four levels, but not twice running
+    last_state = CTRL_BOTH_ON;
+    release_seen = -1;
+    while (ring_reset_low || ring_edge_count < release_seen + 16) begin
+      ctrl_probe(22, page_of(region, fresh++), state);
+      if (state == CTRL_UNCLEAR && last_state == CTRL_UNCLEAR) fail("walk cache off with fills on, a mix of CTRL values");
+      last_state = state;
+      if (!ring_reset_low && release_seen < 0) release_seen = ring_edge_count;
+    end
+    wait_ring(4);
+    probe(0, 22, page_of(region, fresh++), reads, latency);
+    ctrl_probe(22, page_of(region, fresh++), state);
+    if (state != CTRL_BOTH_ON) fail($sformatf("the reset CTRL was not loaded after a ring reset %0d cycles into a load", k));
+    ring_expect(8'h01, 16'h0003);
+  end
+
+  // a request and a command in the first cycle after the ring reset ends
+  ring_reset(8);
+  while (!ring_reset_low) tick();
+  while (ring_reset_low) tick();
+  accepted_start = model.accepted_since_reset;
+  commands_start = commands_accepted;
+  for (int p = 0; p < 4; p++) send(p, 22, hot_pages[22][p], ACCESS_READ);
+  command(CMD_INV_VMID, 22, 64'h0, 0);
+  tick(6);
+  if (model.accepted_since_reset - accepted_start != 4 || commands_accepted - commands_start != 1) begin
+    fail("requests after a ring reset were not taken at once");
+  end
+  wait_commands();
+  wait_quiet();
+endtask
+
+// register ring, and the effect of its registers on the core
+
+task automatic check_counter(logic [7:0] address, logic [15:0] start, int delta, string name);
+  logic [15:0] data;
+  ring_read(address, data);
+  if (16'(data - start) !== 16'(delta)) fail($sformatf("%s went from %0d to %0d, expected a change of %0d", name, start, data, delta));
+endtask
+
+task automatic test_ring();
+  logic [26:0] region;
+  logic [15:0] data;
+  logic [15:0] hits;
+  logic [15:0] misses;
+  logic [15:0] walks;
+  logic [15:0] faults;
+  logic [15:0] snapshots;
+  logic [7:0] unused [9];
+  int reads;
+  longint latency;
+  real interval;
+  watchdog_cycles = 150000;
+  bind_vmid(24);
+  region = 27'h024_0000;
+  warm_regions(24, region, 8, 260);
+  ring_other_percent = 40;
+
+  // every register
+  ring_expect(8'h00, 16'h7410);
+  ring_expect(8'h01, 16'h0003);
+  ring_expect(8'h02, 16'd48);
+  unused = '{8'h03, 8'h04, 8'h05, 8'h07, 8'h0e, 8'h0f, 8'h10, 8'h80, 8'hff};
+  foreach (unused[i]) begin
+    ring_write(unused[i], 16'h1234 + 16'(i));
+    ring_expect(unused[i], 16'h0000);
+  end
+  ring_write(8'h00, 16'hbeef);
+  ring_expect(8'h00, 16'h7410);
+  ring_write(8'h01, 16'hfffc);
+  ring_expect(8'h01, 16'h0000);
+  ring_write(8'h01, 16'hffff);
+  ring_expect(8'h01, 16'h0003);
+  ring_write(8'h02, 16'hffff);
+  ring_expect(8'h02, 16'h003f);
+  ring_write(8'h02, 16'd48);
+  ring_expect(8'h02, 16'd48);
+  ring_read(8'h08, data);
+  if (data[0] !== 1'b1 || data[1] !== 1'b0 || data[13:8] !== 6'd0) fail($sformatf("idle STATUS reads %04h", data));
+
+  // a node-3 header with done set, and other nodes, pass unchanged
+  begin
+    logic [15:0] ignored;
+    ring_access(0, 8'h01, 16'h5a5a, ignored, -1, RING_NODE, 1);
+    if (ignored !== 16'h5a5a) fail("a node-3 transaction with done set was changed");
+    ring_access(1, 8'h01, 16'h0000, ignored, -1, 4'h7, 0);
+    ring_expect(8'h01, 16'h0003);
+  end
+
+  // counters over serial traffic with known outcomes
+  wait_ring(20);
+  ring_read(8'h09, hits);
+  ring_read(8'h0a, misses);
+  ring_read(8'h0b, walks);
+  ring_read(8'h0c, faults);
+  ring_read(8'h0d, snapshots);
+  for (int i = 0; i < 10; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency);
+  for (int i = 0; i < 10; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency, ACCESS_WRITE);
+  for (int i = 0; i < 3; i++) probe(i % 4, 24, page_of(region, 400 + i), reads, latency);
+  for (int i = 0; i < 2; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency, ACCESS_PREFETCH);
+  wait_ring(20);
+  check_counter(8'h09, hits, 12, "HITS");
+  check_counter(8'h0a, misses, 13, "MISSES");
+  check_counter(8'h0b, walks, 13, "WALKS");
+  check_counter(8'h0c, faults, 3, "FAULTS");
+  ring_read(8'h0d, data);
+  if (data == snapshots) fail("SNAPSHOTS did not advance");
+
+  // STATUS while a command waits for its acknowledge and while walks run
+  ack_hold_cycles = 3000;
+  command(CMD_INV_VMID, 24, 64'h0, 0);
+  tick(1000);
+  ring_read(8'h08, data);
+  if (data[1] !== 1'b1) fail($sformatf("STATUS %04h does not show the command in progress", data));
+  wait_commands();
+  ack_hold_cycles = 0;
+  latency_min = 400;
+  latency_max = 400;
+  for (int i = 0; i < 20; i++) send(i % 4, 24, page_of(region + 27'(i % 8), 30 + i), ACCESS_READ);
+  tick(200);
+  ring_read(8'h08, data);
+  if (data[13:8] == 0 || data[13:8] > WALKERS) fail($sformatf("STATUS %04h shows no walkers during 20 walks", data));
+  wait_quiet();
+
+  // walk cache off, then fills off
+  latency_min = 20;
+  latency_max = 20;
+  ring_configure(8'h01, 16'h0002);
+  probe(0, 24, page_of(region, 60), reads, latency);
+  if (reads != 4) fail($sformatf("a walk with the walk cache off made %0d table reads", reads));
+  probe(1, 24, page_of(region, 60), reads, latency);
+  if (reads != 0) fail($sformatf("a filled page made %0d table reads", reads));
+  ring_configure(8'h01, 16'h0001);
+  probe(2, 24, page_of(region, 61), reads, latency);
+  if (reads != 1) fail($sformatf("a walk with the walk cache on made %0d table reads", reads));
+  probe(3, 24, page_of(region, 61), reads, latency);
+  if (reads != 1) fail($sformatf("a page walked with fills off made %0d table reads when requested again", reads));
+  ring_configure(8'h01, 16'h0003);
+
+  // walker limit
+  ring_configure(8'h02, 16'd16);
+  latency_min = 400;
+  latency_max = 400;
+  reads_outstanding_max = 0;
+  miss_stream_pass(24, region, 160, interval);
+  if (reads_outstanding_max != 16) fail($sformatf("%0d reads outstanding with a walker limit of 16", reads_outstanding_max));
+  figure_real("miss_interval_limit16_cycles", interval);
+  for (int setting = 0; setting < 2; setting++) begin
+    ring_configure(8'h02, setting == 0 ? 16'd0 : 16'd60);
+    latency_min = 200;
+    latency_max = 200;
+    reads_outstanding_max = 0;
+    for (int i = 0; i < 60; i++) send(i % 4, 24, page_of(region + 27'(i % 8), 120 + setting * 60 + i / 8 * 8 + i % 8), ACCESS_READ);
+    wait_quiet();
+    if (reads_outstanding_max != WALKERS) begin
+      fail($sformatf("%0d reads outstanding with WALKER_LIMIT %0d", reads_outstanding_max, setting == 0 ? 0 : 60));
+    end
+  end
+  ring_configure(8'h02, 16'd48);
+  ring_other_percent = 0;
+endtask

@@ -1,0 +1,96 @@
+FLOW_DIR ?= build/flow
+RTL_LIST ?= rtl/files.f
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+THREADS ?= 8
+FUNC_SDC = constraints/func.sdc
+NETLIST = $(FLOW_DIR)/synth/grosseto_tlb.v
+RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
+
+export PLATFORM_DIR THREADS FLOW_DIR
+
+.PHONY: all synth floorplan pdn scan global_place stitch place early check-floorplan picture clean-flow FORCE
+
+all: place
+
+include tools/flow.mk
+-include tools/sim.mk
+-include flow/backend.mk
+
+# a stage reruns when the hash of its inputs changes, not their dates
+define input_hash
+	@mkdir -p $(@D)
+	@{ cat $(1); echo "$(TOOL_VERSIONS) $(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES)
+STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
+
+# run one layout stage: $(call stage,script,checkpoint)
+define stage
+	@mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) $(PNR) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# synthesis
+$(FLOW_DIR)/synth.hash: $(RTL_LIST) $(RTL_FILES) FORCE
+	$(call input_hash,$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_SETTINGS))
+
+synth: $(NETLIST)
+
+# floorplan, power grid, scan flops
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) FORCE
+	$(call input_hash,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	$(call stage,flow/floorplan.tcl,2_floorplan)
+
+$(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.hash
+	$(call stage,flow/pdn.tcl,3_pdn)
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl)
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.hash
+	$(call stage,flow/scan_swap.tcl,4_scan)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+
+# placement, scan stitching, repair and legal placement
+$(FLOW_DIR)/global_place.hash: $(FLOW_DIR)/4_scan.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/4_scan.odb $(FLOW_COMMON) flow/global_place.tcl)
+$(FLOW_DIR)/5_global.odb: $(FLOW_DIR)/global_place.hash
+	$(call stage,flow/global_place.tcl,5_global)
+
+$(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/5_global.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/5_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl)
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.hash
+	$(call stage,flow/scan_stitch.tcl,6_stitch)
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/6_stitch.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/6_stitch.odb $(FLOW_COMMON) flow/place.tcl)
+$(FLOW_DIR)/7_placed.odb: $(FLOW_DIR)/place.hash
+	$(call stage,flow/place.tcl,7_placed)
+	@cat $(FLOW_DIR)/reports/placed_wns.rpt $(FLOW_DIR)/reports/placed_tns.rpt
+
+global_place: $(FLOW_DIR)/5_global.odb
+stitch: $(FLOW_DIR)/6_stitch.odb
+place: $(FLOW_DIR)/7_placed.odb
+
+# checks on the placed design
+early: $(FLOW_DIR)/7_placed.odb
+	signoff run signoff/grosseto_tlb.toml --early $(FLOW_DIR)/7_placed.def --out $(FLOW_DIR)/early
+
+check-floorplan: $(FLOW_DIR)/7_placed.odb
+	LAYOUT_DEF=$(FLOW_DIR)/7_placed.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# layout picture
+picture: $(FLOW_DIR)/7_placed.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_placed.def LAYOUT_IMAGE=runs/placed.png IMAGE_WIDTH=480 \
+	  openroad -exit -no_init scripts/layout_image.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -1,0 +1,48 @@
+# libraries
+set platform_dir $::env(PLATFORM_DIR)
+set cell_vt {L R SL}
+set corners {ss SS ff FF}
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_64x21}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set clock_gate_pattern ICGx*
+
+# floorplan
+set utilization 0.62
+set aspect 1.5
+set repair_growth 0.10
+set die_margin_x 3.24
+set die_margin_y 2.16
+set strip_min 16.0
+set channel 19.0
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25
+
+# pins
+set pin_layer_vertical M5
+set pin_layers_horizontal {M4 M6}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.60
+set scan_chains_core 31
+set scan_chain_ring 31
+set scan_chain_max 800
+set placed_utilization_max 0.70

@@ -1,0 +1,10 @@
+run,rtl,walkers,stage,synth_cells,placed_cells,area_um2,outline_um,utilization,slvt_pct,wns_ps,tns_ps,hold_ps,overflow,drc,record
+r01,c6e0700,48,placed,66489,79108,37300,306.99 x 204.66,0.620,0.0,-53.3,-11764.2,not run,not run,not run,r01_first_placement.rst
+r02,c6e0700,48,placed,66489,78044,37135,306.99 x 204.66,0.617,14.1,-2.4,-2.4,not run,not run,not run,r01_first_placement.rst
+r03,c6e0700,48,placed,66489,79466,37354,306.99 x 204.66,0.620,13.7,-73.7,-636.3,not run,not run,not run,r03_bank_fences.rst
+r04,c6e0700,48,placed,66489,78044,37135,306.99 x 204.66,0.617,14.1,5.2,0.0,not run,not run,not run,r04_placement.rst
+r05,c6e0700,48,placed,66592,77411,37098,306.99 x 204.66,0.616,12.6,-51.7,-462.1,not run,not run,not run,r05_adder_cells.rst
+r06,c6e0700,48,placed,66489,78520,37151,306.99 x 204.66,0.617,10.3,-4.7,-26.0,not run,not run,not run,r04_placement.rst
+r07,c6e0700,48,placed,66489,78632,37167,306.99 x 204.66,0.617,15.2,-42.8,-182.8,not run,not run,not run,r04_placement.rst
+r08,c6e0700 with WALKERS = 56,56,placed,71866,87985,38273,310.23 x 206.82,0.622,17.0,-70.5,-206.5,not run,not run,not run,r08_walkers_56.rst
+r09,c6e0700,48,placed,66489,82196,37374,306.99 x 204.66,0.621,16.0,-94.4,-640.7,not run,not run,not run,r09_two_corners.rst

@@ -94,3 +94,22 @@ picture: $(FLOW_DIR)/7_placed.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+# continuous integration
+CI_DIR = build/ci
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function
+
+ci-function:
+	signoff run signoff/grosseto_tlb.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in ci-function place early check-floorplan; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

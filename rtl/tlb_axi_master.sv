@@ -82,7 +82,24 @@ module tlb_axi_master
   );
 
   // one read every two cycles at most, so arready only clears ar_valid
-  assign pick_load = !pick_valid | !ar_valid;
+  localparam int READ_W = PADDR_W + 4 + 3;
+
+  logic [WALKERS-1:0] pick_grant;
+  logic group_valid;
+  logic group_load;
+  logic [WALKER_W-1:0] group_walker;
+  logic [WALKERS-1:0][READ_W-1:0] walker_read;
+  logic [READ_W-1:0] group_read;
+  logic addr_valid;
+  logic addr_load;
+  logic [PADDR_W-1:0] addr;
+  logic [WALKER_W-1:0] addr_id;
+  logic [3:0] addr_cache;
+  logic [2:0] addr_prot;
+
+  assign addr_load = !addr_valid | !ar_valid;
+  assign group_load = !group_valid | addr_load;
+  assign pick_load = !pick_valid | group_load;
   assign issue = grant & {WALKERS{pick_load}};
 
   always_ff @(posedge clk) begin
@@ -100,6 +117,55 @@ module tlb_axi_master
   always_ff @(posedge clk) begin
     if (pick_load) begin
       pick_walker <= grant_index;
+      pick_grant <= grant;
+    end
+  end
+
+  // The walker's address is selected in two registered steps, by group and then across the
+  // groups, and the pin register only copies it, because the select and the wire to the south
+  // edge do not fit in one cycle. The walker waits from the issue on, so its table pointer holds.
+  for (genvar i = 0; i < WALKERS; i++) begin : g_read
+    assign walker_read[i] = {walker_table_ppn[i], walker_index[i], 3'b000, walker_cache[i], walker_prot[i]};
+  end
+
+  tlb_group_select #(
+    .WIDTH(WALKERS),
+    .GROUP_SIZE(8),
+    .DATA_W(READ_W)
+  ) u_read_select (
+    .clk(clk),
+    .load(group_load & pick_valid),
+    .select(pick_grant),
+    .data(walker_read),
+    .out(group_read)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else if (group_load) begin
+      group_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_load & pick_valid) begin
+      group_walker <= pick_walker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      addr_valid <= 1'b0;
+    end else if (addr_load) begin
+      addr_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (addr_load & group_valid) begin
+      {addr, addr_cache, addr_prot} <= group_read;
+      addr_id <= group_walker;
     end
   end
 
@@ -108,18 +174,18 @@ module tlb_axi_master
     if (rst) begin
       ar_valid <= 1'b0;
     end else if (!ar_valid) begin
-      ar_valid <= pick_valid;
+      ar_valid <= addr_valid;
     end else if (axi_arready) begin
       ar_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_pin) begin
-    if (!ar_valid & pick_valid) begin
-      axi_araddr <= {walker_table_ppn[pick_walker], walker_index[pick_walker], 3'b000};
-      axi_arid <= pick_walker;
-      axi_arcache <= walker_cache[pick_walker];
-      axi_arprot <= walker_prot[pick_walker];
+    if (!ar_valid & addr_valid) begin
+      axi_araddr <= addr;
+      axi_arid <= addr_id;
+      axi_arcache <= addr_cache;
+      axi_arprot <= addr_prot;
     end
   end
 
@@ -146,6 +212,6 @@ module tlb_axi_master
     beat_data <= axi_rdata;
   end
 
-  assign busy = pick_valid | ar_valid | beat_valid;
+  assign busy = pick_valid | group_valid | addr_valid | ar_valid | beat_valid;
 
 endmodule

@@ -1,7 +1,7 @@
 package tlb_pkg;
 
   // sizing
-  parameter int WALKERS = 48;
+  parameter int WALKERS = 56;
   parameter int PORTS = 4;
   parameter int BANKS = 8;
   parameter int WAYS = 4;

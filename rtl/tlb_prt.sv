@@ -63,9 +63,17 @@ module tlb_prt
 
   assign space = (free_found & !insert_held) | (|(~entry_valid & ~free_entry));
 
-  // entries of the walker being answered
+  // entries of the walker being answered, registered without the entry taken in this cycle
+  // An entry written in this cycle is seen a cycle late. The search then ends early, and the
+  // walker's count keeps it up for another search.
+  logic [PRT_DEPTH-1:0] match_q;
+
   for (genvar e = 0; e < PRT_DEPTH; e++) begin : g_entry
-    assign entry_match[e] = search_valid & entry_valid[e] & (entry_walker[e] == search_walker);
+    assign entry_match[e] = match_q[e];
+
+    always_ff @(posedge clk) begin
+      match_q[e] <= entry_valid[e] & (entry_walker[e] == search_walker) & !(take & selected[e]);
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -85,13 +93,17 @@ module tlb_prt
     end
   end
 
+  logic match_found;
+
   tlb_first_one #(
     .WIDTH(PRT_DEPTH)
   ) u_match_select (
     .request(entry_match),
     .grant(selected),
-    .found(found)
+    .found(match_found)
   );
+
+  assign found = search_valid & match_found;
 
   tlb_onehot_mux #(
     .WIDTH(PRT_DEPTH),

@@ -245,15 +245,22 @@ module tlb_rsp_port
   end
 
   // drain mark: responses queued at the mark, counted down as they leave
+  // Both outcomes of the dequeue are formed from registers and rsp_ready only picks one,
+  // because the pin's input delay leaves little of the cycle after it.
   logic [3:0] remaining_q;
+  logic [3:0] queued_next;
+  logic [3:0] remaining_stay;
+  logic [3:0] remaining_leave;
+
+  assign queued_next = {1'b0, count_q} + {3'b0, out_valid_q} + {3'b0, hit_q} + {3'b0, walk_in};
+  assign remaining_stay = drain_mark ? queued_next : remaining_q;
+  assign remaining_leave = (drain_mark | (remaining_q != 4'd0)) ? remaining_stay - 4'd1 : remaining_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining_q <= '0;
-    end else if (drain_mark) begin
-      remaining_q <= {1'b0, count_next} + {3'b0, out_valid_next};
-    end else if (dequeue & (remaining_q != 4'd0)) begin
-      remaining_q <= remaining_q - 4'd1;
+    end else begin
+      remaining_q <= dequeue ? remaining_leave : remaining_stay;
     end
   end
 

@@ -139,8 +139,7 @@ module tlb_walk
   logic [WALKERS-1:0] walker_active;
   logic [WALKERS-1:0] walker_stale;
   logic [WALKERS-1:0] walker_cache_allowed;
-  logic [WALKERS-1:0] walker_done;
-  logic [WALKERS-1:0] walker_pending;
+  logic [WALKERS-1:0] walker_respond;
   logic [WALKERS-1:0] walker_read_request;
   logic [WALKERS-1:0] walker_waiting;
   logic [WALKERS-1:0] walker_fill_request;
@@ -212,13 +211,11 @@ module tlb_walk
   // fill
   logic [WALKERS-1:0] fill_grant;
   logic fill_found;
-  logic [WALKER_W-1:0] fill_index;
-  logic [WALKERS-1:0][WALKER_W-1:0] walker_number;
   logic fill_pick_valid;
-  logic [WALKER_W-1:0] fill_pick_walker;
+  logic [WALKERS-1:0] fill_pick_grant;
   logic fill_pick_load;
   logic fill_held;
-  logic [WALKER_W-1:0] fill_walker;
+  logic [WALKERS-1:0] fill_owner;
   logic fill_stale;
   logic fill_finish;
   logic fill_load;
@@ -237,7 +234,7 @@ module tlb_walk
 
   tlb_clock_gate u_rsp_gate (
     .clk(clk),
-    .enable(rst | merge_valid | any_active | engine_busy | axi_busy | rsp_busy | vmid_busy | vmid_write | fill_pick_valid | fill_held),
+    .enable(rst | merge_valid | any_active | engine_busy | axi_busy | rsp_busy | vmid_busy | vmid_write | fill_pick_valid | fill_group_valid | fill_held),
     .scan_en(scan_en),
     .gated_clk(clk_rsp)
   );
@@ -363,8 +360,7 @@ module tlb_walk
       .active(walker_active[i]),
       .cache_allowed(walker_cache_allowed[i]),
       .stale(walker_stale[i]),
-      .done(walker_done[i]),
-      .pending(walker_pending[i]),
+      .respond(walker_respond[i]),
       .read_request(walker_read_request[i]),
       .waiting(walker_waiting[i]),
       .fill_request(walker_fill_request[i]),
@@ -381,9 +377,8 @@ module tlb_walk
       .status(walker_status[i])
     );
 
-    assign walker_number[i] = WALKER_W'(i);
     assign fill_take[i] = fill_grant[i] & fill_pick_load;
-    assign fill_done[i] = fill_finish & (fill_walker == WALKER_W'(i));
+    assign fill_done[i] = fill_finish & fill_owner[i];
   end
 
   tlb_walk_engine u_walk_engine (
@@ -515,8 +510,7 @@ module tlb_walk
   tlb_walk_rsp u_walk_rsp (
     .clk(clk_rsp),
     .rst(rst),
-    .walker_done(walker_done),
-    .walker_pending(walker_pending),
+    .walker_respond(walker_respond),
     .walker_stale(walker_stale),
     .walker_ppn(walker_table_ppn),
     .walker_size(walker_size),
@@ -587,21 +581,27 @@ module tlb_walk
     .found(fill_found)
   );
 
-  tlb_onehot_mux #(
-    .WIDTH(WALKERS),
-    .DATA_W(WALKER_W)
-  ) u_fill_index (
-    .select(fill_grant),
-    .data(walker_number),
-    .out(fill_index)
-  );
+  localparam int FILL_DATA_W = VMID_W + VPN_W + WAY_W + PPN_W + 4;
 
-  // the bank grant is checked for staleness in the same cycle
-  assign fill_stale = walker_stale[fill_walker] | (mark_valid & (scope_all | (fill_vmid == scope_vmid)));
-  assign fill_valid = fill_held & !fill_stale;
+  logic [WALKERS-1:0][FILL_DATA_W-1:0] walker_fill_data;
+  logic [FILL_DATA_W-1:0] group_fill_data;
+  logic fill_group_valid;
+  logic fill_group_load;
+  logic [WALKERS-1:0] fill_group_grant;
+  logic group_stale;
+
+  for (genvar i = 0; i < WALKERS; i++) begin : g_fill_data
+    assign walker_fill_data[i] = {walker_vmid[i], walker_vpn[i], walker_way[i], walker_table_ppn[i], walker_size[i], walker_perm[i]};
+  end
+
+  // The fill keeps its own copy of the walker's stale bit, set by every mark in its scope,
+  // so the grant checks a register. No fill is offered or loaded in the mark cycle itself,
+  // so the copy has taken that mark before the next grant.
+  assign fill_valid = fill_held & !fill_stale & !mark_valid;
   assign fill_finish = (fill_held & fill_stale) | (fill_valid & fill_ready);
-  assign fill_load = !fill_held | fill_finish;
-  assign fill_pick_load = !fill_pick_valid | fill_load;
+  assign fill_load = (!fill_held | fill_finish) & !mark_valid;
+  assign fill_group_load = !fill_group_valid | fill_load;
+  assign fill_pick_load = !fill_pick_valid | fill_group_load;
 
   always_ff @(posedge clk_rsp) begin
     if (rst) begin
@@ -613,47 +613,101 @@ module tlb_walk
 
   always_ff @(posedge clk_rsp) begin
     if (fill_pick_load) begin
-      fill_pick_walker <= fill_index;
+      fill_pick_grant <= fill_grant;
     end
   end
+
+  // walker fields selected by group, then across the groups
+  tlb_group_select #(
+    .WIDTH(WALKERS),
+    .GROUP_SIZE(GROUP_SIZE),
+    .DATA_W(FILL_DATA_W)
+  ) u_fill_select_data (
+    .clk(clk_rsp),
+    .load(fill_group_load & fill_pick_valid),
+    .select(fill_pick_grant),
+    .data(walker_fill_data),
+    .out(group_fill_data)
+  );
+
+  always_ff @(posedge clk_rsp) begin
+    if (rst) begin
+      fill_group_valid <= 1'b0;
+    end else if (fill_group_load) begin
+      fill_group_valid <= fill_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk_rsp) begin
+    if (fill_group_load & fill_pick_valid) begin
+      fill_group_grant <= fill_pick_grant;
+    end
+  end
+
+  assign group_stale = |(walker_stale & fill_group_grant);
 
   always_ff @(posedge clk_rsp) begin
     if (rst) begin
       fill_held <= 1'b0;
     end else if (fill_load) begin
-      fill_held <= fill_pick_valid;
+      fill_held <= fill_group_valid;
     end
   end
 
   always_ff @(posedge clk_rsp) begin
-    if (fill_load & fill_pick_valid) begin
-      fill_walker <= fill_pick_walker;
-      fill_vmid <= walker_vmid[fill_pick_walker];
-      fill_vpn <= walker_vpn[fill_pick_walker];
-      fill_way <= walker_way[fill_pick_walker];
-      fill_ppn <= walker_table_ppn[fill_pick_walker];
-      fill_size <= walker_size[fill_pick_walker];
-      fill_perm <= walker_perm[fill_pick_walker];
+    if (fill_load & fill_group_valid) begin
+      fill_stale <= group_stale;
+    end else if (mark_valid & (scope_all | (fill_vmid == scope_vmid))) begin
+      fill_stale <= 1'b1;
     end
   end
 
-  // status
+  always_ff @(posedge clk_rsp) begin
+    if (fill_load & fill_group_valid) begin
+      fill_owner <= fill_group_grant;
+      {fill_vmid, fill_vpn, fill_way, fill_ppn, fill_size, fill_perm} <= group_fill_data;
+    end
+  end
+
+  // status, the walker count summed by group and then in total
+  logic [GROUPS-1:0][3:0] group_active;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_count
+    localparam int FIRST = g * GROUP_SIZE;
+    localparam int LAST = (FIRST + GROUP_SIZE < WALKERS) ? FIRST + GROUP_SIZE - 1 : WALKERS - 1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_active[g] <= 4'd0;
+      end else begin
+        group_active[g] <= 4'(active_count(GROUP_SIZE'(walker_active[LAST:FIRST])));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walkers_active <= 6'd0;
       walk_events <= 1'b0;
       fault_events <= 3'd0;
     end else begin
-      walkers_active <= 6'(active_count(walker_active));
+      walkers_active <= 6'(group_total(group_active));
       walk_events <= alloc_any;
       fault_events <= {2'b00, fault_event};
     end
   end
 
-  function automatic int active_count(input logic [WALKERS-1:0] bits);
+  function automatic int active_count(input logic [GROUP_SIZE-1:0] bits);
     active_count = 0;
-    for (int i = 0; i < WALKERS; i++) begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
       active_count = active_count + int'(bits[i]);
+    end
+  endfunction
+
+  function automatic int group_total(input logic [GROUPS-1:0][3:0] counts);
+    group_total = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_total = group_total + int'(counts[g]);
     end
   endfunction
 

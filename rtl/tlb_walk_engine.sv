@@ -225,41 +225,69 @@ module tlb_walk_engine
   end
 
   // read beat of walker beat_id
+  // The walker's level and page are looked up in the cycle after the pin register and the
+  // entry is decoded in the next, because the select over every walker and the decode do
+  // not fit in one cycle together. The walker waits throughout, so its fields hold.
   logic beat_known;
+  logic half;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] pte;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic entry_valid;
+  logic entry_known;
+  logic [WALKER_W-1:0] entry_walker;
+  logic [1:0] entry_resp;
+  logic [3:0] entry_flags;
+  logic [PPN_W-1:0] pte_ppn;
   logic [1:0] beat_level;
   logic [VMID_W-1:0] beat_vmid;
   logic [VPN_W-1:0] beat_vpn;
   logic beat_stale;
   logic beat_cache_allowed;
-  logic half;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] pte;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [PPN_W-1:0] pte_ppn;
+
   logic next_end;
   logic [1:0] next_status;
   logic [PPN_W-1:0] next_ppn;
   logic [1:0] next_size;
   logic cache_fill_held;
 
-  assign beat_level = walker_level[beat_id];
-  assign beat_vmid = walker_vmid[beat_id];
-  assign beat_vpn = walker_vpn[beat_id];
-  assign beat_stale = walker_stale[beat_id];
-  assign beat_cache_allowed = walker_cache_allowed[beat_id];
   assign beat_known = beat_valid & (int'(beat_id) < WALKERS) & walker_waiting[beat_id];
 
   always_comb begin
-    case (beat_level)
-      2'd0: half = beat_vpn[27];
-      2'd1: half = beat_vpn[18];
-      2'd2: half = beat_vpn[9];
-      default: half = beat_vpn[0];
+    case (walker_level[beat_id])
+      2'd0: half = walker_vpn[beat_id][27];
+      2'd1: half = walker_vpn[beat_id][18];
+      2'd2: half = walker_vpn[beat_id][9];
+      default: half = walker_vpn[beat_id][0];
     endcase
   end
 
   assign pte = half ? beat_data[127:64] : beat_data[63:0];
-  assign pte_ppn = pte[39:12];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+      entry_known <= 1'b0;
+    end else begin
+      entry_valid <= beat_valid;
+      entry_known <= beat_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      entry_walker <= beat_id;
+      entry_resp <= beat_resp;
+      entry_flags <= pte[3:0];
+      pte_ppn <= pte[39:12];
+      beat_level <= walker_level[beat_id];
+      beat_vmid <= walker_vmid[beat_id];
+      beat_vpn <= walker_vpn[beat_id];
+      beat_stale <= walker_stale[beat_id];
+      beat_cache_allowed <= walker_cache_allowed[beat_id];
+    end
+  end
 
   // decode the entry
   always_comb begin
@@ -267,13 +295,13 @@ module tlb_walk_engine
     next_status = STATUS_OK;
     next_ppn = pte_ppn;
     next_size = SIZE_4K;
-    if (beat_resp != 2'd0) begin
+    if (entry_resp != 2'd0) begin
       next_status = STATUS_BUS_ERROR;
-    end else if (!pte[0]) begin
+    end else if (!entry_flags[0]) begin
       next_status = STATUS_XLATE_FAULT;
     end else if (beat_level == 2'd3) begin
       next_size = SIZE_4K;
-    end else if (pte[1]) begin
+    end else if (entry_flags[1]) begin
       if (beat_level == 2'd0) begin
         next_status = STATUS_XLATE_FAULT;
       end else if (beat_level == 2'd1) begin
@@ -292,34 +320,35 @@ module tlb_walk_engine
     if (rst) begin
       step_valid <= 1'b0;
     end else begin
-      step_valid <= beat_known;
+      step_valid <= entry_known;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      step_walker <= beat_id;
+    if (entry_valid) begin
+      step_walker <= entry_walker;
       step_end <= next_end;
       step_status <= next_status;
       step_ppn <= next_ppn;
       step_size <= next_size;
-      step_perm <= pte[3:2];
+      step_perm <= entry_flags[3:2];
     end
   end
 
   // pointer to the next table into the walk cache
   // Fills stop for the whole of a command's window, so that no pointer read before the
-  // command can be written behind its walk-cache sweep.
+  // command can be written behind its walk-cache sweep. The stale bit is taken a cycle
+  // before the decode, which the window covers, because it opens a cycle before the mark.
   always_ff @(posedge clk) begin
     if (rst) begin
       cache_fill_held <= 1'b0;
     end else begin
-      cache_fill_held <= beat_known & !next_end & beat_cache_allowed & !beat_stale & !window_valid;
+      cache_fill_held <= entry_known & !next_end & beat_cache_allowed & !beat_stale & !window_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (entry_valid) begin
       cache_fill_level <= beat_level + 2'd1;
       cache_fill_vmid <= beat_vmid;
       cache_fill_vpn <= beat_vpn;
@@ -329,7 +358,7 @@ module tlb_walk_engine
 
   assign cache_fill_valid = cache_fill_held & !window_valid;
 
-  assign busy = queue_ready | s1_valid | s2_valid | setup_valid | step_valid | cache_fill_held;
+  assign busy = queue_ready | s1_valid | s2_valid | setup_valid | entry_valid | step_valid | cache_fill_held;
   assign cache_busy = queue_ready | s1_valid | s2_valid | cache_fill_held;
 
 endmodule

@@ -4,8 +4,7 @@ module tlb_walk_rsp
   input  logic clk,
   input  logic rst,
 
-  input  logic [WALKERS-1:0] walker_done,
-  input  logic [WALKERS-1:0] walker_pending,
+  input  logic [WALKERS-1:0] walker_respond,
   input  logic [WALKERS-1:0] walker_stale,
   input  logic [WALKERS-1:0][PPN_W-1:0] walker_ppn,
   input  logic [WALKERS-1:0][1:0] walker_size,
@@ -45,7 +44,7 @@ module tlb_walk_rsp
   tlb_first_one #(
     .WIDTH(WALKERS)
   ) u_walker_select (
-    .request(walker_done & walker_pending),
+    .request(walker_respond),
     .grant(next_walker),
     .found(next_found)
   );
@@ -66,20 +65,41 @@ module tlb_walk_rsp
     .out(next_index)
   );
 
-  // the search stays on one walker until its table entries run out
+  // The table registers its matches for the chosen walker in a load cycle, and the
+  // walk result is taken there too, to keep the compare over the table out of the take.
+  // The search then stays on the walker until its table entries run out.
+  logic search_load;
+  logic [PPN_W-1:0] search_ppn;
+  logic [1:0] search_size;
+  logic [1:0] search_perm;
+  logic [1:0] search_status;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      search_load <= 1'b0;
       search_valid <= 1'b0;
-    end else if (!search_valid) begin
-      search_valid <= next_found;
-    end else if (!found) begin
-      search_valid <= 1'b0;
+    end else begin
+      search_load <= !search_load & !search_valid & next_found;
+      if (search_load) begin
+        search_valid <= 1'b1;
+      end else if (!found) begin
+        search_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!search_valid) begin
+    if (!search_load & !search_valid) begin
       search_walker <= next_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_load) begin
+      search_ppn <= walker_ppn[search_walker];
+      search_size <= walker_size[search_walker];
+      search_perm <= walker_perm[search_walker];
+      search_status <= walker_status[search_walker];
     end
   end
 
@@ -129,10 +149,10 @@ module tlb_walk_rsp
       hold_port <= found_port;
       hold_rid <= found_rid;
       hold_type <= found_type;
-      hold_ppn <= walker_ppn[search_walker];
-      hold_size <= walker_size[search_walker];
-      hold_perm <= walker_perm[search_walker];
-      hold_status <= walker_status[search_walker];
+      hold_ppn <= search_ppn;
+      hold_size <= search_size;
+      hold_perm <= search_perm;
+      hold_status <= search_status;
       hold_stale <= walker_stale[search_walker];
     end
   end
@@ -174,6 +194,6 @@ module tlb_walk_rsp
 
   assign stale_pending = (hold_valid & hold_stale) | (send_valid & send_stale);
   assign fault_event = wrsp_valid & (wrsp_status != STATUS_OK);
-  assign busy = search_valid | hold_valid | send_valid | answered;
+  assign busy = search_load | search_valid | hold_valid | send_valid | answered;
 
 endmodule

@@ -45,8 +45,7 @@ module tlb_walker
   output logic active,
   output logic cache_allowed,
   output logic stale,
-  output logic done,
-  output logic pending,
+  output logic respond,
   output logic read_request,
   output logic waiting,
   output logic fill_request,
@@ -90,6 +89,10 @@ module tlb_walker
   logic step_leaf;
   logic step_fault;
   logic release_walker;
+  logic done;
+  logic pending;
+  logic done_next;
+  logic pending_next;
 
   // merge compare against the broadcast miss
   assign match = active & !stale & !faulted & (vmid == merge_vmid) & (vpn == merge_vpn);
@@ -107,6 +110,20 @@ module tlb_walker
   assign waiting = active & (state == WALK_WAIT);
   assign fill_request = (fill_state == FILL_WANT) & !stale;
   assign release_walker = done & !pending & (fill_state == FILL_NONE) & !joined;
+
+  // Done with requests to answer, registered from the next state so that the response
+  // search starts from a flop of every walker. A join is left out to keep the merge compare
+  // off this flop, so a join to a walker with no request left is seen a cycle late.
+  assign done_next = (state == WALK_DONE) | (setup_hit & setup_fault) | (step_hit & step_end);
+  assign pending_next = answer ? (count > COUNT_W'(1)) : pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      respond <= 1'b0;
+    end else begin
+      respond <= !alloc & active & done_next & pending_next;
+    end
+  end
 
   // lifetime
   always_ff @(posedge clk) begin

@@ -116,7 +116,7 @@ module tlb_ring_driver (
       if (!low_driven) begin
         expect_kind[int'((fall_count + 1) % 8)] = ANY;
         ring_ctrl = 16'h0003;
-        ring_walker_limit = 16'd48;
+        ring_walker_limit = 16'(WALKERS);
         if (in_job) begin
           ring_result[job.id] = 16'hdead;
           in_job = 0;

@@ -67,7 +67,7 @@ package tlb_tb_pkg;
   logic [15:0] ring_result [int];
   int ring_next_id = 1;
   logic [15:0] ring_ctrl = 16'h0003;
-  logic [15:0] ring_walker_limit = 16'd48;
+  logic [15:0] ring_walker_limit = 16'(tlb_pkg::WALKERS);
 
   // read traffic seen by the memory hub
   int reads_total = 0;

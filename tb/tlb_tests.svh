@@ -736,7 +736,7 @@ localparam int CTRL_BOTH_OFF = 1;
 localparam int CTRL_MIXED = 2;
 localparam int CTRL_UNCLEAR = 3;
 
-task automatic ctrl_probe(int vmid, logic [35:0] fresh, output int state);
+task automatic ctrl_probe(int vmid, logic [35:0] fresh, output int state, input bit stable = 1);
   int first_reads;
   int second_reads;
   longint latency;
@@ -746,8 +746,9 @@ task automatic ctrl_probe(int vmid, logic [35:0] fresh, output int state);
   else if (first_reads == 4 && second_reads == 4) state = CTRL_BOTH_OFF;
   else if (first_reads == 4 && second_reads == 0) state = CTRL_UNCLEAR;
   else state = CTRL_MIXED;
-  // a change of CTRL affects only later walks, so one walk sees one value
-  if (state == CTRL_MIXED) begin
+  // a change of CTRL affects only later walks, so one walk sees one value; while CTRL may change
+  // between the two walks of a probe, 4 then 1 reads is also two consistent walks
+  if (state == CTRL_MIXED && stable) begin
     fail($sformatf("page %09h took %0d then %0d table reads, so its walk used bits of two CTRL values", fresh, first_reads,
                    second_reads));
   end
@@ -898,7 +899,7 @@ task automatic test_resets_ring();
   wait_ring(30);
   expect_open_idle = 0;
   ring_expect(8'h01, 16'h0003);
-  ring_expect(8'h02, 16'd48);
+  ring_expect(8'h02, 16'(WALKERS));
   probe(0, 22, page_of(region, fresh++), reads, latency);
   ctrl_probe(22, page_of(region, fresh++), state);
   if (state != CTRL_BOTH_ON) fail("the core did not take the reset CTRL after a ring reset");
@@ -922,7 +923,7 @@ task automatic test_resets_ring();
     last_state = CTRL_BOTH_ON;
     release_seen = -1;
     while (ring_reset_low || ring_edge_count < release_seen + 16) begin
-      ctrl_probe(22, page_of(region, fresh++), state);
+      ctrl_probe(22, page_of(region, fresh++), state, 0);
       if (state == CTRL_UNCLEAR && last_state == CTRL_UNCLEAR) fail("walk cache off with fills on, a mix of CTRL values");
       last_state = state;
       if (!ring_reset_low && release_seen < 0) release_seen = ring_edge_count;
@@ -952,6 +953,16 @@ endtask
 
 // register ring, and the effect of its registers on the core
 
+// STATUS in a quiet moment: ports open, the command bit as given, no walker allocated
+task automatic status_expect(bit command_up, string moment);
+  logic [15:0] data;
+  wait_ring(20);
+  ring_read(8'h08, data);
+  if (data[0] !== 1'b1 || data[1] !== command_up || data[13:8] !== 6'd0) begin
+    fail($sformatf("STATUS reads %04h %s, expected bit 0 set, bit 1 %0d and no walker", data, moment, command_up));
+  end
+endtask
+
 task automatic check_counter(logic [7:0] address, logic [15:0] start, int delta, string name);
   logic [15:0] data;
   ring_read(address, data);
@@ -979,7 +990,7 @@ task automatic test_ring();
   // every register
   ring_expect(8'h00, 16'h7410);
   ring_expect(8'h01, 16'h0003);
-  ring_expect(8'h02, 16'd48);
+  ring_expect(8'h02, 16'(WALKERS));
   unused = '{8'h03, 8'h04, 8'h05, 8'h07, 8'h0e, 8'h0f, 8'h10, 8'h80, 8'hff};
   foreach (unused[i]) begin
     ring_write(unused[i], 16'h1234 + 16'(i));
@@ -993,10 +1004,9 @@ task automatic test_ring();
   ring_expect(8'h01, 16'h0003);
   ring_write(8'h02, 16'hffff);
   ring_expect(8'h02, 16'h003f);
-  ring_write(8'h02, 16'd48);
-  ring_expect(8'h02, 16'd48);
-  ring_read(8'h08, data);
-  if (data[0] !== 1'b1 || data[1] !== 1'b0 || data[13:8] !== 6'd0) fail($sformatf("idle STATUS reads %04h", data));
+  ring_write(8'h02, 16'(WALKERS));
+  ring_expect(8'h02, 16'(WALKERS));
+  status_expect(0, "with the block idle");
 
   // a node-3 header with done set, and other nodes, pass unchanged
   begin
@@ -1014,10 +1024,7 @@ task automatic test_ring();
   ring_read(8'h0b, walks);
   ring_read(8'h0c, faults);
   ring_read(8'h0d, snapshots);
-  for (int i = 0; i < 10; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency);
-  for (int i = 0; i < 10; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency, ACCESS_WRITE);
-  for (int i = 0; i < 3; i++) probe(i % 4, 24, page_of(region, 400 + i), reads, latency);
-  for (int i = 0; i < 2; i++) probe(i % 4, 24, page_of(region, 10 + i), reads, latency, ACCESS_PREFETCH);
+  counter_sequence(24, region);
   wait_ring(20);
   check_counter(8'h09, hits, 12, "HITS");
   check_counter(8'h0a, misses, 13, "MISSES");
@@ -1025,15 +1032,16 @@ task automatic test_ring();
   check_counter(8'h0c, faults, 3, "FAULTS");
   ring_read(8'h0d, data);
   if (data == snapshots) fail("SNAPSHOTS did not advance");
+  status_expect(0, "after the counted requests");
 
   // STATUS while a command waits for its acknowledge and while walks run
   ack_hold_cycles = 3000;
   command(CMD_INV_VMID, 24, 64'h0, 0);
   tick(1000);
-  ring_read(8'h08, data);
-  if (data[1] !== 1'b1) fail($sformatf("STATUS %04h does not show the command in progress", data));
+  status_expect(1, "while the acknowledge is held");
   wait_commands();
   ack_hold_cycles = 0;
+  status_expect(0, "after the acknowledge");
   latency_min = 400;
   latency_max = 400;
   for (int i = 0; i < 20; i++) send(i % 4, 24, page_of(region + 27'(i % 8), 30 + i), ACCESS_READ);
@@ -1041,6 +1049,7 @@ task automatic test_ring();
   ring_read(8'h08, data);
   if (data[13:8] == 0 || data[13:8] > WALKERS) fail($sformatf("STATUS %04h shows no walkers during 20 walks", data));
   wait_quiet();
+  status_expect(0, "after 20 walks");
 
   // walk cache off, then fills off
   latency_min = 20;
@@ -1076,6 +1085,256 @@ task automatic test_ring();
       fail($sformatf("%0d reads outstanding with WALKER_LIMIT %0d", reads_outstanding_max, setting == 0 ? 0 : 60));
     end
   end
-  ring_configure(8'h02, 16'd48);
+  ring_configure(8'h02, 16'(WALKERS));
   ring_other_percent = 0;
+  status_expect(0, "after the walker limit runs");
+
+  long_reset_snapshots(24, region);
+endtask
+
+// serial requests of known outcome: 12 hits, 13 misses and walks, 3 faults
+task automatic counter_sequence(int vmid, logic [26:0] region);
+  int reads;
+  longint latency;
+  for (int i = 0; i < 10; i++) probe(i % 4, vmid, page_of(region, 10 + i), reads, latency);
+  for (int i = 0; i < 10; i++) probe(i % 4, vmid, page_of(region, 10 + i), reads, latency, ACCESS_WRITE);
+  for (int i = 0; i < 3; i++) probe(i % 4, vmid, page_of(region, 400 + i), reads, latency);
+  for (int i = 0; i < 2; i++) probe(i % 4, vmid, page_of(region, 10 + i), reads, latency, ACCESS_PREFETCH);
+endtask
+
+// snapshot registers while the core is held in reset, then counted from zero
+task automatic long_reset_snapshots(int vmid, logic [26:0] region);
+  logic [7:0] snapshot_registers [6];
+  logic [15:0] data;
+  snapshot_registers = '{8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d};
+  wait_quiet();
+  wait_ring(20);
+  ring_read(8'h0c, data);
+  if (data == 16'h0) fail("FAULTS reads 0 after faulting requests");
+
+  // the core takes no snapshot in reset, so after a ring reset every snapshot register stays 0
+  core_reset_from = edge_count + 1;
+  core_reset_to = edge_count + 1 + 3000;
+  wait_ring(20);
+  ring_reset(8);
+  while (!ring_reset_low) tick();
+  while (ring_reset_low) tick();
+  for (int round = 0; round < 2; round++) begin
+    foreach (snapshot_registers[i]) begin
+      ring_read(snapshot_registers[i], data);
+      if (data !== 16'h0) begin
+        fail($sformatf("snapshot register %02h reads %04h after a ring reset with the core held in reset", snapshot_registers[i], data));
+      end
+    end
+  end
+  if (!reset_low) fail("the core left reset before the snapshot registers were read");
+  wait_open();
+  rebind_all();
+
+  // counts restart at the core reset
+  wait_ring(20);
+  ring_expect(8'h09, 16'd0);
+  ring_expect(8'h0a, 16'd0);
+  ring_expect(8'h0b, 16'd0);
+  ring_expect(8'h0c, 16'd0);
+  ring_read(8'h0d, data);
+  if (data == 16'h0) fail("SNAPSHOTS reads 0 after the core reset");
+  status_expect(0, "after the core reset");
+  counter_sequence(vmid, region);
+  wait_ring(20);
+  ring_expect(8'h09, 16'd12);
+  ring_expect(8'h0a, 16'd13);
+  ring_expect(8'h0b, 16'd13);
+  ring_expect(8'h0c, 16'd3);
+  status_expect(0, "after the counted requests");
+endtask
+
+// invalidate scopes, fill ways and per-walk CTRL, each in a quiet directed sequence
+
+task automatic probe_expect(int port, int vmid, logic [35:0] vpn, xlate_t value, output int reads);
+  int reads_start;
+  wait_quiet();
+  reads_start = reads_total;
+  send_expect(port, vmid, vpn, ACCESS_READ, value);
+  wait_quiet();
+  reads = reads_total - reads_start;
+endtask
+
+// one page in every set of every bank, changed under the block and then invalidated
+task automatic sweep_every_set(int vmid, logic [24:0] tag);
+  for (int s = 0; s < 256; s++) begin
+    for (int b = 0; b < 8; b++) map4k(vmid, {tag, 8'(s), 3'(b)});
+  end
+  for (int s = 0; s < 256; s++) begin
+    for (int b = 0; b < 8; b++) send((s + b) % 4, vmid, {tag, 8'(s), 3'(b)});
+  end
+  wait_quiet(60000);
+
+  for (int round = 0; round < 2; round++) begin
+    for (int s = 0; s < 256; s++) begin
+      for (int b = 0; b < 8; b++) map4k(vmid, {tag, 8'(s), 3'(b)}, 1, 1, round + 1);
+    end
+    model.refresh();
+    command(round == 0 ? CMD_INV_ALL : CMD_INV_VMID, vmid, 64'h0);
+    for (int s = 0; s < 256; s++) begin
+      for (int b = 0; b < 8; b++) begin
+        send_expect((s + b + 1) % 4, vmid, {tag, 8'(s), 3'(b)}, ACCESS_READ, expect_ok(leaf_ppn(vmid, {tag, 8'(s), 3'(b)}, round + 1), 0, 1, 1));
+      end
+    end
+    wait_quiet(60000);
+  end
+endtask
+
+// INV_VA removes the walk-cache pointers on its own path and keeps the others.
+// After INV_ALL at most four pointers are filled, so a 4-way cache keeps them all.
+task automatic walk_cache_case(int vmid, int trial);
+  bit mirror;
+  logic [8:0] top;
+  logic [35:0] changed;
+  logic [35:0] neighbour;
+  logic [35:0] later;
+  int reads;
+  longint latency;
+
+  // bit 30 of the VPN alternates, and the pointer banks (VPN bits 27, 18, 9) flip halfway
+  mirror = trial[2];
+  top = {5'(trial + 1), trial[0], 2'b01, mirror};
+  changed = {top, 8'h35, mirror, 8'h5a, mirror, 9'h0c3};
+  neighbour = {top, 8'h35, mirror, 8'h6c, !mirror, 9'h041};
+  later = {top, 8'h35, mirror, 8'h6c, !mirror, 9'h142};
+  map4k(vmid, changed);
+  map4k(vmid, neighbour);
+  map4k(vmid, later);
+  command(CMD_INV_ALL, 0, 64'h0);
+
+  probe(0, vmid, changed, reads, latency);
+  if (reads != 4) fail($sformatf("a walk after INV_ALL made %0d table reads", reads));
+  probe(1, vmid, neighbour, reads, latency);
+  if (reads != 2) fail($sformatf("a walk under a cached level-2 pointer made %0d table reads", reads));
+
+  // a new leaf table under the level-2 entry of one page
+  model.write_entry(vmid, changed, 2, model.make_pointer(model.new_table(vmid)));
+  map4k(vmid, changed, 1, 1, 10 + trial);
+  model.refresh();
+  command(CMD_INV_VA, vmid, 64'(changed));
+  status_expect(0, "after an INV_VA");
+
+  probe(2, vmid, later, reads, latency);
+  if (reads != 1) begin
+    fail($sformatf("INV_VA of %09h removed the level-3 pointer of %09h, whose walk then made %0d table reads", changed, later, reads));
+  end
+  probe_expect(3, vmid, changed, expect_ok(leaf_ppn(vmid, changed, 10 + trial), 0, 1, 1), reads);
+  if (reads != 4) begin
+    fail($sformatf("after INV_VA of %09h its walk made %0d table reads, so a pointer on its path survived", changed, reads));
+  end
+endtask
+
+// a fill writes the first way that was invalid at lookup time, else the round-robin way
+task automatic fill_way_case(int vmid);
+  logic [35:0] pages [8][5];
+  longint word;
+  int reads_start;
+  int misses;
+  command(CMD_INV_ALL, 0, 64'h0);
+  for (int b = 0; b < 8; b++) begin
+    for (int k = 0; k < 5; k++) begin
+      pages[b][k] = {25'h0_2a00 + 25'(k * 8 + b), 8'(19 + 29 * b), 3'(b)};
+      map4k(vmid, pages[b][k]);
+    end
+  end
+
+  // four pages of one set in every bank, each walk finished before the next request
+  for (int k = 0; k < 4; k++) begin
+    for (int b = 0; b < 8; b++) send(b % 4, vmid, pages[b][k]);
+    wait_quiet();
+  end
+  reads_start = reads_total;
+  for (int k = 0; k < 4; k++) begin
+    for (int b = 0; b < 8; b++) send((b + k) % 4, vmid, pages[b][k]);
+    wait_quiet();
+  end
+  if (reads_total != reads_start) fail($sformatf("four pages of one set made %0d table reads when requested again", reads_total - reads_start));
+
+  // a fifth page replaces one of them
+  for (int b = 0; b < 8; b++) send(b % 4, vmid, pages[b][4]);
+  wait_quiet();
+  reads_start = reads_total;
+  for (int b = 0; b < 8; b++) send((b + 1) % 4, vmid, pages[b][4]);
+  wait_quiet();
+  if (reads_total != reads_start) fail("the fifth page of a full set was not filled");
+  clear_read_counts();
+  for (int k = 0; k < 4; k++) begin
+    for (int b = 0; b < 8; b++) send((b + 2) % 4, vmid, pages[b][k]);
+    wait_quiet();
+  end
+  for (int b = 0; b < 8; b++) begin
+    misses = 0;
+    for (int k = 0; k < 4; k++) begin
+      word = model.entry_word(vmid, pages[b][k], 3);
+      if (reads_of_word.exists(word)) misses++;
+    end
+    if (misses == 0) fail($sformatf("bank %0d kept five pages in one set of four ways", b));
+  end
+endtask
+
+// every walker busy when CTRL changes, each walk acting on the CTRL it started with
+task automatic ctrl_walk_case(int vmid, int first_top, logic [15:0] start_ctrl, logic [15:0] end_ctrl);
+  logic [35:0] pages [$];
+  logic [35:0] vpn;
+  int reads_start;
+  int expected;
+  int guard;
+  command(CMD_INV_ALL, 0, 64'h0);
+  ring_configure(8'h01, start_ctrl);
+  for (int i = 0; i < WALKERS; i++) begin
+    vpn = {9'(first_top + i), 9'(i * 5 + 1), 9'(i * 7 + 2), 9'(i * 3)};
+    map4k(vmid, vpn);
+    pages.push_back(vpn);
+  end
+  latency_min = 400;
+  latency_max = 400;
+  foreach (pages[i]) send(i % 4, vmid, pages[i]);
+  guard = 0;
+  while (reads_outstanding < WALKERS) begin
+    tick();
+    guard++;
+    if (guard > 2000) begin
+      fail($sformatf("only %0d of %0d walkers started", reads_outstanding, WALKERS));
+      break;
+    end
+  end
+  ring_write(8'h01, end_ctrl);
+  wait_quiet();
+
+  // pages in their own level-0 regions and their own sets, so nothing else supplies them
+  latency_min = 20;
+  latency_max = 20;
+  reads_start = reads_total;
+  foreach (pages[i]) send((i + 1) % 4, vmid, pages[i]);
+  wait_quiet();
+  expected = start_ctrl[1] ? 0 : 4 * WALKERS;
+  if (reads_total - reads_start != expected) begin
+    fail($sformatf("walks started under CTRL %0d and finished under CTRL %0d, then %0d pages again made %0d table reads, expected %0d",
+                   start_ctrl, end_ctrl, WALKERS, reads_total - reads_start, expected));
+  end
+  ring_configure(8'h01, 16'h0003);
+endtask
+
+task automatic test_directed();
+  watchdog_cycles = 150000;
+  bind_vmid(30);
+  bind_vmid(32);
+  bind_vmid(33);
+  latency_min = 20;
+  latency_max = 20;
+  status_expect(0, "after the first reset");
+
+  sweep_every_set(30, 25'h0_7a5c);
+  status_expect(0, "after the sweeps");
+  for (int trial = 0; trial < 8; trial++) walk_cache_case(32, trial);
+  fill_way_case(33);
+  status_expect(0, "after the fill-way case");
+  ctrl_walk_case(33, 64, 16'h0000, 16'h0003);
+  ctrl_walk_case(33, 128, 16'h0003, 16'h0000);
+  status_expect(0, "after the CTRL cases");
 endtask

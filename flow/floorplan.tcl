@@ -219,6 +219,43 @@ foreach group $north_order {
   set along [expr {$along + $slot}]
 }
 
+# port logic in the north strip, under the pins of its port pair
+# The response queues otherwise drift toward the banks, and their pin paths then carry
+# 140 um of wire against the 390 ps port budget.
+set strip_depth 16.0
+set along 0.0
+foreach group $north_order {
+  if {$group eq "clock"} {
+    set along [expr {$along + 0.5 * $slot}]
+    continue
+  }
+  if {[string match req* $group]} {
+    set port_x0 [expr {max($along, $core_x0)}]
+    set port_index [string index $group end]
+  } else {
+    set port_x1 [expr {min($along + $slot, $core_x1)}]
+    set region [odb::dbRegion_create $block port_$port_index]
+    odb::dbBox_create $region [expr {round($port_x0 * $dbu)}] [expr {round(($core_y1 - $strip_depth) * $dbu)}] \
+      [expr {round($port_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group_handle [odb::dbGroup_create $region port_$port_index]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      regsub -all {\\} $name {} plain
+      if {[string first "u_lookup.g_port\[$port_index\].u_rsp_port." $plain] == 0 || [string first "u_lookup.g_port\[$port_index\].u_req_port." $plain] == 0} {
+        $group_handle addInst $inst
+        incr members
+      }
+    }
+    puts "port $port_index: $members cells in the north strip"
+    if {$members == 0} {
+      error "no cells found for port $port_index"
+    }
+  }
+  set along [expr {$along + $slot}]
+}
+
 # south: axi read address and data channels under the spine and the east wing
 set axi [port_names {axi_arvalid axi_arready axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_arcache* axi_arprot* axi_rvalid axi_rready axi_rdata* axi_rid* axi_rresp* axi_rlast}]
 place_edge $axi bottom [expr {0.2 * $die_width}] [expr {0.9 * $die_width}] $pin_layer_vertical

@@ -113,3 +113,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	model/run.sh build/model

@@ -374,7 +374,7 @@ Where requests meet
    * - A command against hits
      - Hits to requests accepted before the acknowledge may carry the old translation. Every such response has been taken before the acknowledge.
    * - A command against merges
-     - A miss in scope that arrives after the command's acceptance and before the sweeps end never joins a walk that was active at the acceptance, and its own walk fills nothing.
+     - A miss in scope that reaches the merge after the cycle following the command's acceptance never joins a walk that was active at the acceptance. A walk that such a miss allocates before the sweeps end fills nothing.
    * - A command against in-flight walk returns
      - A stale walk's read return is used only to answer its joined requests. Its fill is dropped when its slot is granted.
    * - Two table reads return out of order

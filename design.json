@@ -11,6 +11,7 @@
     "rtl/tlb_sram_64x21.sv",
     "rtl/tlb_first_one.sv",
     "rtl/tlb_onehot_mux.sv",
+    "rtl/tlb_group_select.sv",
     "rtl/tlb_req_port.sv",
     "rtl/tlb_xbar.sv",
     "rtl/tlb_bank.sv",

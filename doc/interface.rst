@@ -315,7 +315,7 @@ Registers
      - STATUS
      - read
      - snapshot
-     - Bit 0 core ports open, bit 1 command in progress, bits 13 to 8 walkers allocated.
+     - Bit 0 core ports open, bit 1 command in progress, bits 13 to 8 walkers allocated. Other bits read 0.
    * - 0x09
      - HITS
      - read

@@ -39,7 +39,7 @@ module tlb_axi_hub (
   logic held_arvalid = 1'b0;
   longint recent_reads [$];
   longint reset_seen = -1000;
-  logic [63:0] held_ar = '0;
+  logic [65:0] held_ar = '0;
 
   initial begin
     arready = 1'b0;

@@ -402,6 +402,20 @@ task automatic test_commands();
   stale_walk_case(11, 27'h111_0000, 1);
   bind_vmid(12);
   stale_walk_case(12, 27'h222_0000, 0);
+  wait_quiet();
+
+  // every set of every bank, the walk-cache scope of INV_VA, and the fill way
+  watchdog_cycles = edge_count + 100000;
+  bind_vmid(30);
+  bind_vmid(32);
+  bind_vmid(33);
+  latency_min = 20;
+  latency_max = 20;
+  sweep_every_set(30, 25'h0_7a5c);
+  status_expect(0, "after the sweeps of every set");
+  for (int trial = 0; trial < 8; trial++) walk_cache_case(32, trial);
+  fill_way_case(33);
+  status_expect(0, "after the fill-way case");
 endtask
 
 // large pages and faults of every kind
@@ -1089,6 +1103,12 @@ task automatic test_ring();
   ring_other_percent = 0;
   status_expect(0, "after the walker limit runs");
 
+  // CTRL changed while every walker is busy
+  bind_vmid(33);
+  ctrl_walk_case(33, 64, 16'h0000, 16'h0003);
+  ctrl_walk_case(33, 128, 16'h0003, 16'h0000);
+  status_expect(0, "after the CTRL changes");
+
   long_reset_snapshots(24, region);
 endtask
 
@@ -1149,7 +1169,7 @@ task automatic long_reset_snapshots(int vmid, logic [26:0] region);
   status_expect(0, "after the counted requests");
 endtask
 
-// invalidate scopes, fill ways and per-walk CTRL, each in a quiet directed sequence
+// directed cases of invalidate scope, fill way and per-walk CTRL, each from a quiet block
 
 task automatic probe_expect(int port, int vmid, logic [35:0] vpn, xlate_t value, output int reads);
   int reads_start;
@@ -1320,21 +1340,3 @@ task automatic ctrl_walk_case(int vmid, int first_top, logic [15:0] start_ctrl, 
   ring_configure(8'h01, 16'h0003);
 endtask
 
-task automatic test_directed();
-  watchdog_cycles = 150000;
-  bind_vmid(30);
-  bind_vmid(32);
-  bind_vmid(33);
-  latency_min = 20;
-  latency_max = 20;
-  status_expect(0, "after the first reset");
-
-  sweep_every_set(30, 25'h0_7a5c);
-  status_expect(0, "after the sweeps");
-  for (int trial = 0; trial < 8; trial++) walk_cache_case(32, trial);
-  fill_way_case(33);
-  status_expect(0, "after the fill-way case");
-  ctrl_walk_case(33, 64, 16'h0000, 16'h0003);
-  ctrl_walk_case(33, 128, 16'h0003, 16'h0000);
-  status_expect(0, "after the CTRL cases");
-endtask

@@ -120,6 +120,7 @@ module grosseto_tlb
   logic [PORT_W-1:0] miss_port;
   logic [WAY_W-1:0] miss_way;
 
+  logic fill_held;
   logic fill_valid;
   logic fill_ready;
   logic [VMID_W-1:0] fill_vmid;
@@ -266,6 +267,7 @@ module grosseto_tlb
     .miss_type(miss_type),
     .miss_port(miss_port),
     .miss_way(miss_way),
+    .fill_held(fill_held),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_vmid(fill_vmid),
@@ -307,6 +309,7 @@ module grosseto_tlb
     .miss_type(miss_type),
     .miss_port(miss_port),
     .miss_way(miss_way),
+    .fill_held(fill_held),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_vmid(fill_vmid),

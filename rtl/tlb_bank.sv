@@ -66,6 +66,7 @@ module tlb_bank
   logic [1:0] scope_op_q;
   logic [VMID_W-1:0] scope_vmid_q;
   logic [TAG_W-1:0] scope_tag_q;
+  logic [TAG_LSB-1:0] scope_low_q;
   logic scope_page_4k_q;
   logic scope_page_2m_q;
 
@@ -165,17 +166,19 @@ module tlb_bank
     end
   end
 
-  // the scope is copied into the bank with every sweep read, so the compare below sees a local register
-  // and not the broadcast from the crossbar. the set and bank bits of the page are compared here, a cycle early.
+  // the scope is copied into the bank with every sweep read, so every compare below starts from a local
+  // register and not from the broadcast of the crossbar. the set and bank bits of the page are compared a cycle
+  // after the copy, alongside the SRAM read.
   always_ff @(posedge clk) begin
     if (grant_read) begin
       scope_op_q <= scope_op;
       scope_vmid_q <= scope_vmid;
       scope_tag_q <= scope_vpn[VPN_W-1:TAG_LSB];
+      scope_low_q <= scope_vpn[TAG_LSB-1:0];
     end
     if (input_read_q) begin
-      scope_page_4k_q <= (input_set_q == scope_vpn[TAG_LSB-1:BANK_W]) & (BANK_INDEX == scope_vpn[BANK_W-1:0]);
-      scope_page_2m_q <= input_set_q[SET_W-1:SET_W-2] == scope_vpn[TAG_LSB-1:TAG_LSB-2];
+      scope_page_4k_q <= (input_set_q == scope_low_q[TAG_LSB-1:BANK_W]) & (BANK_INDEX == scope_low_q[BANK_W-1:0]);
+      scope_page_2m_q <= input_set_q[SET_W-1:SET_W-2] == scope_low_q[TAG_LSB-1:TAG_LSB-2];
     end
   end
 

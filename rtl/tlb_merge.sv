@@ -39,7 +39,8 @@ module tlb_merge
 
   input  logic prt_space,
   output logic prt_insert,
-  output logic [WALKER_W-1:0] prt_walker,
+  output logic prt_join,
+  output logic [WALKER_W-1:0] prt_join_walker,
   output logic [PORT_W-1:0] prt_port,
   output logic [RID_W-1:0] prt_rid,
   output logic [TYPE_W-1:0] prt_type,
@@ -137,24 +138,59 @@ module tlb_merge
   end
 
   // lowest free walker, from registers only
-  tlb_first_one #(
-    .WIDTH(WALKERS)
-  ) u_free_select (
-    .request(allowed & ~walker_active),
-    .grant(free_walker),
-    .found(free_found)
-  );
+  // It is found within each group of eight and then across the groups, and its index is
+  // encoded the same way, so that the index does not wait for the one-hot grant.
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = (WALKERS + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  logic [GROUPS-1:0] group_free;
+  logic [GROUPS-1:0] group_first;
+  logic [GROUPS-1:0][WALKER_W-1:0] group_index;
 
   for (genvar i = 0; i < WALKERS; i++) begin : g_number
     assign walker_number[i] = WALKER_W'(i);
   end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_free_group
+    localparam int FIRST = g * GROUP_SIZE;
+    localparam int COUNT = (FIRST + GROUP_SIZE < WALKERS) ? GROUP_SIZE : WALKERS - FIRST;
+
+    logic [COUNT-1:0] local_grant;
+
+    tlb_first_one #(
+      .WIDTH(COUNT)
+    ) u_local_select (
+      .request(allowed[FIRST+COUNT-1:FIRST] & ~walker_active[FIRST+COUNT-1:FIRST]),
+      .grant(local_grant),
+      .found(group_free[g])
+    );
+
+    tlb_onehot_mux #(
+      .WIDTH(COUNT),
+      .DATA_W(WALKER_W)
+    ) u_local_index (
+      .select(local_grant),
+      .data(walker_number[FIRST+COUNT-1:FIRST]),
+      .out(group_index[g])
+    );
+
+    assign free_walker[FIRST+COUNT-1:FIRST] = local_grant & {COUNT{group_first[g]}};
+  end
+
+  tlb_first_one #(
+    .WIDTH(GROUPS)
+  ) u_group_select (
+    .request(group_free),
+    .grant(group_first),
+    .found(free_found)
+  );
+
   tlb_onehot_mux #(
-    .WIDTH(WALKERS),
+    .WIDTH(GROUPS),
     .DATA_W(WALKER_W)
   ) u_alloc_index (
-    .select(free_walker),
-    .data(walker_number),
+    .select(group_first),
+    .data(group_index),
     .out(alloc_walker)
   );
 
@@ -183,7 +219,8 @@ module tlb_merge
 
   // pending request entry
   assign prt_insert = merge_done;
-  assign prt_walker = any_match ? join_walker : alloc_walker;
+  assign prt_join = any_match;
+  assign prt_join_walker = join_walker;
   assign prt_port = merge_port;
   assign prt_rid = merge_rid;
   assign prt_type = merge_type;

@@ -42,9 +42,15 @@ module tlb_miss_arb
   miss_t [BANKS-1:0] queue_head;
   miss_t [BANKS-1:0] bank_entry;
 
-  logic [BANK_W-1:0] rr_bank_q;
+  logic [BANKS-1:0] above_last_q;
+  logic [BANKS-1:0] upper_grant;
+  logic [BANKS-1:0] lower_grant;
+  logic upper_found;
+  logic [BANKS-1:0] winner;
+  logic [BANKS-1:0][BANK_W-1:0] bank_number;
   logic [BANK_W-1:0] winner_index;
   logic winner_valid;
+  miss_t winner_head;
   logic out_load;
   logic out_valid_q;
   miss_t out_q;
@@ -86,34 +92,62 @@ module tlb_miss_arb
     end
   end
 
-  // round robin over banks into the merge register
-  always_comb begin
-    winner_valid = |queue_valid;
-    winner_index = rr_bank_q;
-    for (int i = BANKS; i >= 1; i--) begin
-      if (queue_valid[BANK_W'(rr_bank_q + BANK_W'(i))]) begin
-        winner_index = BANK_W'(rr_bank_q + BANK_W'(i));
-      end
-    end
+  // round robin over banks into the merge register, one-hot so that the head select does not
+  // wait for an encoded index
+  tlb_first_one #(
+    .WIDTH(BANKS)
+  ) u_upper_select (
+    .request(queue_valid & above_last_q),
+    .grant(upper_grant),
+    .found(upper_found)
+  );
+
+  tlb_first_one #(
+    .WIDTH(BANKS)
+  ) u_lower_select (
+    .request(queue_valid),
+    .grant(lower_grant),
+    .found(winner_valid)
+  );
+
+  assign winner = upper_found ? upper_grant : lower_grant;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_number
+    assign bank_number[b] = BANK_W'(b);
   end
+
+  tlb_onehot_mux #(
+    .WIDTH(BANKS),
+    .DATA_W(BANK_W)
+  ) u_winner_index (
+    .select(winner),
+    .data(bank_number),
+    .out(winner_index)
+  );
+
+  tlb_onehot_mux #(
+    .WIDTH(BANKS),
+    .DATA_W($bits(miss_t))
+  ) u_winner_head (
+    .select(winner),
+    .data(queue_head),
+    .out(winner_head)
+  );
 
   assign out_load = winner_valid & (~out_valid_q | miss_ready);
 
-  always_comb begin
-    pop = '0;
-    pop[winner_index] = out_load;
-  end
+  assign pop = winner & {BANKS{out_load}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      rr_bank_q <= '0;
+      above_last_q <= {{(BANKS - 1){1'b1}}, 1'b0};
       dequeue_q <= '0;
     end else begin
       dequeue_q <= pop;
       if (out_load) begin
         out_valid_q <= 1'b1;
-        rr_bank_q <= winner_index;
+        above_last_q <= ~((winner << 1) - 1'b1);
       end else if (miss_ready) begin
         out_valid_q <= 1'b0;
       end
@@ -122,7 +156,7 @@ module tlb_miss_arb
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_q <= queue_head[winner_index];
+      out_q <= winner_head;
       out_bank_q <= winner_index;
     end
   end

@@ -6,7 +6,9 @@ module tlb_prt
 
   input  logic write,
   input  logic insert,
-  input  logic [WALKER_W-1:0] insert_walker,
+  input  logic insert_join,
+  input  logic [WALKER_W-1:0] insert_join_walker,
+  input  logic [WALKER_W-1:0] insert_alloc_walker,
   input  logic [PORT_W-1:0] insert_port,
   input  logic [RID_W-1:0] insert_rid,
   input  logic [TYPE_W-1:0] insert_type,
@@ -33,11 +35,16 @@ module tlb_prt
   logic [PRT_DEPTH-1:0] selected;
   logic free_found;
   logic insert_held;
+  logic held_join;
+  logic [WALKER_W-1:0] held_join_walker;
+  logic [WALKER_W-1:0] held_alloc_walker;
   logic [WALKER_W-1:0] held_walker;
   logic [REQUEST_W-1:0] held_request;
 
   // The merge result is registered before it is written, so the compare does not fan out
-  // to every entry. One entry stays reserved for the held insert.
+  // to every entry. The joined and the allocated walker are held apart and chosen after the
+  // register, to keep the merge's priority select short. One entry stays reserved for the
+  // held insert.
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_held <= 1'b0;
@@ -48,10 +55,14 @@ module tlb_prt
 
   always_ff @(posedge clk) begin
     if (write) begin
-      held_walker <= insert_walker;
+      held_join <= insert_join;
+      held_join_walker <= insert_join_walker;
+      held_alloc_walker <= insert_alloc_walker;
       held_request <= {insert_port, insert_rid, insert_type};
     end
   end
+
+  assign held_walker = held_join ? held_join_walker : held_alloc_walker;
 
   tlb_first_one #(
     .WIDTH(PRT_DEPTH)

@@ -14,6 +14,7 @@ module tlb_walk
   input  logic [PORT_W-1:0] miss_port,
   input  logic [WAY_W-1:0] miss_way,
 
+  output logic fill_held,
   output logic fill_valid,
   input  logic fill_ready,
   output logic [VMID_W-1:0] fill_vmid,
@@ -110,7 +111,8 @@ module tlb_walk
   // pending request table
   logic prt_space;
   logic prt_insert;
-  logic [WALKER_W-1:0] prt_walker;
+  logic prt_join;
+  logic [WALKER_W-1:0] prt_join_walker;
   logic [PORT_W-1:0] prt_port;
   logic [RID_W-1:0] prt_rid;
   logic [TYPE_W-1:0] prt_type;
@@ -214,7 +216,6 @@ module tlb_walk
   logic fill_pick_valid;
   logic [WALKERS-1:0] fill_pick_grant;
   logic fill_pick_load;
-  logic fill_held;
   logic [WALKERS-1:0] fill_owner;
   logic fill_stale;
   logic fill_finish;
@@ -293,7 +294,8 @@ module tlb_walk
     .setup_full(setup_full),
     .prt_space(prt_space),
     .prt_insert(prt_insert),
-    .prt_walker(prt_walker),
+    .prt_join(prt_join),
+    .prt_join_walker(prt_join_walker),
     .prt_port(prt_port),
     .prt_rid(prt_rid),
     .prt_type(prt_type),
@@ -305,7 +307,9 @@ module tlb_walk
     .rst(rst),
     .write(merge_valid),
     .insert(prt_insert),
-    .insert_walker(prt_walker),
+    .insert_join(prt_join),
+    .insert_join_walker(prt_join_walker),
+    .insert_alloc_walker(alloc_walker),
     .insert_port(prt_port),
     .insert_rid(prt_rid),
     .insert_type(prt_type),

@@ -225,14 +225,18 @@ module tlb_walk_engine
   end
 
   // read beat of walker beat_id
-  // The walker's level and page are looked up in the cycle after the pin register and the
-  // entry is decoded in the next, because the select over every walker and the decode do
-  // not fit in one cycle together. The walker waits throughout, so its fields hold.
-  logic beat_known;
+  // The walker's fields are selected within each group of eight into registers in the cycle
+  // after the pin register, and across the groups ahead of the decode in the next, because a
+  // select over every walker fans the beat ID out to the whole array. The walker waits
+  // throughout, so its fields hold.
+  localparam int WALKER_FIELDS_W = 2 + VMID_W + VPN_W + 3;
+
+  logic [WALKERS-1:0] beat_select;
+  logic [WALKERS-1:0][WALKER_FIELDS_W-1:0] walker_fields;
+  logic [WALKER_FIELDS_W-1:0] beat_fields;
+  logic [31:0] low_entry;
+  logic [31:0] high_entry;
   logic half;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] pte;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic entry_valid;
   logic entry_known;
@@ -245,6 +249,7 @@ module tlb_walk_engine
   logic [VPN_W-1:0] beat_vpn;
   logic beat_stale;
   logic beat_cache_allowed;
+  logic beat_waiting;
 
   logic next_end;
   logic [1:0] next_status;
@@ -252,42 +257,55 @@ module tlb_walk_engine
   logic [1:0] next_size;
   logic cache_fill_held;
 
-  assign beat_known = beat_valid & (int'(beat_id) < WALKERS) & walker_waiting[beat_id];
-
-  always_comb begin
-    case (walker_level[beat_id])
-      2'd0: half = walker_vpn[beat_id][27];
-      2'd1: half = walker_vpn[beat_id][18];
-      2'd2: half = walker_vpn[beat_id][9];
-      default: half = walker_vpn[beat_id][0];
-    endcase
+  for (genvar i = 0; i < WALKERS; i++) begin : g_beat_select
+    assign beat_select[i] = beat_id == WALKER_W'(i);
+    assign walker_fields[i] = {walker_level[i], walker_vmid[i], walker_vpn[i], walker_stale[i], walker_cache_allowed[i], walker_waiting[i]};
   end
 
-  assign pte = half ? beat_data[127:64] : beat_data[63:0];
+  tlb_group_select #(
+    .WIDTH(WALKERS),
+    .GROUP_SIZE(8),
+    .DATA_W(WALKER_FIELDS_W)
+  ) u_beat_select (
+    .clk(clk),
+    .load(beat_valid),
+    .select(beat_select),
+    .data(walker_fields),
+    .out(beat_fields)
+  );
+
+  assign {beat_level, beat_vmid, beat_vpn, beat_stale, beat_cache_allowed, beat_waiting} = beat_fields;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
-      entry_known <= 1'b0;
     end else begin
       entry_valid <= beat_valid;
-      entry_known <= beat_known;
     end
   end
 
+  // both halves of the beat are kept, flags and ppn only
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       entry_walker <= beat_id;
       entry_resp <= beat_resp;
-      entry_flags <= pte[3:0];
-      pte_ppn <= pte[39:12];
-      beat_level <= walker_level[beat_id];
-      beat_vmid <= walker_vmid[beat_id];
-      beat_vpn <= walker_vpn[beat_id];
-      beat_stale <= walker_stale[beat_id];
-      beat_cache_allowed <= walker_cache_allowed[beat_id];
+      low_entry <= {beat_data[39:12], beat_data[3:0]};
+      high_entry <= {beat_data[103:76], beat_data[67:64]};
     end
   end
+
+  assign entry_known = entry_valid & beat_waiting;
+
+  always_comb begin
+    case (beat_level)
+      2'd0: half = beat_vpn[27];
+      2'd1: half = beat_vpn[18];
+      2'd2: half = beat_vpn[9];
+      default: half = beat_vpn[0];
+    endcase
+  end
+
+  assign {pte_ppn, entry_flags} = half ? high_entry : low_entry;
 
   // decode the entry
   always_comb begin

@@ -50,10 +50,12 @@ module tlb_walk_rsp
   );
 
   logic answered;
+  logic [WALKERS-1:0] search_select;
 
   for (genvar i = 0; i < WALKERS; i++) begin : g_number
     assign walker_number[i] = WALKER_W'(i);
-    assign answer[i] = answered & (search_walker == WALKER_W'(i));
+    assign search_select[i] = search_walker == WALKER_W'(i);
+    assign answer[i] = answered & search_select[i];
   end
 
   tlb_onehot_mux #(
@@ -68,7 +70,10 @@ module tlb_walk_rsp
   // The table registers its matches for the chosen walker in a load cycle, and the
   // walk result is taken there too, to keep the compare over the table out of the take.
   // The search then stays on the walker until its table entries run out.
+  localparam int RESULT_W = PPN_W + 6;
+
   logic search_load;
+  logic [WALKERS-1:0][RESULT_W-1:0] walker_result;
   logic [PPN_W-1:0] search_ppn;
   logic [1:0] search_size;
   logic [1:0] search_perm;
@@ -94,14 +99,22 @@ module tlb_walk_rsp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_load) begin
-      search_ppn <= walker_ppn[search_walker];
-      search_size <= walker_size[search_walker];
-      search_perm <= walker_perm[search_walker];
-      search_status <= walker_status[search_walker];
-    end
+  // walk result selected by group in the load cycle, across the groups at the take
+  for (genvar i = 0; i < WALKERS; i++) begin : g_result
+    assign walker_result[i] = {walker_ppn[i], walker_size[i], walker_perm[i], walker_status[i]};
   end
+
+  tlb_group_select #(
+    .WIDTH(WALKERS),
+    .GROUP_SIZE(8),
+    .DATA_W(RESULT_W)
+  ) u_result_select (
+    .clk(clk),
+    .load(search_load),
+    .select(search_select),
+    .data(walker_result),
+    .out({search_ppn, search_size, search_perm, search_status})
+  );
 
   // The join count drops one cycle after the take, which only delays the release,
   // to keep the table search off the count registers of every walker.
@@ -153,7 +166,7 @@ module tlb_walk_rsp
       hold_size <= search_size;
       hold_perm <= search_perm;
       hold_status <= search_status;
-      hold_stale <= walker_stale[search_walker];
+      hold_stale <= |(walker_stale & search_select);
     end
   end
 

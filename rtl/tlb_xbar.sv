@@ -14,6 +14,7 @@ module tlb_xbar
   input  logic [PORTS-1:0] wrsp_want,
   input  logic [BANKS-1:0] bank_hit,
   input  logic [BANKS-1:0] miss_dequeue,
+  input  logic fill_held,
   input  logic fill_valid,
   output logic fill_ready,
   input  logic [VMID_W-1:0] fill_vmid,
@@ -72,6 +73,7 @@ module tlb_xbar
   logic [BANKS-1:0][PORTS-1:0] lookup_winner;
   logic [BANKS-1:0][PORTS-1:0] take_lookup;
   logic [BANKS-1:0] take_lookup_any;
+  logic [BANKS-1:0] take_fill_slot;
   logic [BANKS-1:0] take_fill;
   logic [BANKS-1:0] take_read;
   logic [BANKS-1:0] take_writeback;
@@ -210,16 +212,20 @@ module tlb_xbar
 
   // slot arbitration
   // priority per bank: initial sweep, sweep write-back, sweep read, fill, then lookups round robin.
+  // A held fill takes its bank's slot from the fill register alone, and only the grant waits for
+  // fill_valid. The slot is lost in the cycle where the fill is dropped as stale or held back by a
+  // mark, so that the stale check stays off the lookup arbitration and the payload select.
   assign fill_bank = fill_vpn[BANK_W-1:0];
   assign sweep_slot = {BANKS{init_active_q}} | writeback_slot_q | read_slot_q;
   assign fill_ready = ~sweep_slot[fill_bank];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fill_here[b] = fill_valid & (fill_bank == BANK_W'(b));
+      fill_here[b] = fill_held & (fill_bank == BANK_W'(b));
       take_writeback[b] = writeback_slot_q[b];
       take_read[b] = read_slot_q[b];
-      take_fill[b] = ~sweep_slot[b] & fill_here[b];
+      take_fill_slot[b] = ~sweep_slot[b] & fill_here[b];
+      take_fill[b] = take_fill_slot[b] & fill_valid;
       for (int p = 0; p < PORTS; p++) begin
         lookup_request[b][p] = head_valid[p] & (head_vpn[p][BANK_W-1:0] == BANK_W'(b)) & port_credit[p];
       end
@@ -287,11 +293,11 @@ module tlb_xbar
     end
 
     always_ff @(posedge clk) begin
-      if (take_lookup_any[b] | take_fill[b]) begin
-        grant_entry_q[b] <= take_fill[b] ? fill_entry : lookup_entry[winner_index[b]];
+      if (take_lookup_any[b] | take_fill_slot[b]) begin
+        grant_entry_q[b] <= take_fill_slot[b] ? fill_entry : lookup_entry[winner_index[b]];
       end
-      if (take_lookup_any[b] | take_fill[b] | take_read[b] | init_active_q) begin
-        if (take_fill[b]) begin
+      if (take_lookup_any[b] | take_fill_slot[b] | take_read[b] | init_active_q) begin
+        if (take_fill_slot[b]) begin
           grant_set_q[b] <= fill_vpn[TAG_LSB-1:BANK_W];
         end else if (take_lookup_any[b]) begin
           grant_set_q[b] <= head_vpn[winner_index[b]][TAG_LSB-1:BANK_W];
@@ -301,7 +307,7 @@ module tlb_xbar
           grant_set_q[b] <= init_set_q;
         end
       end
-      if (take_fill[b]) begin
+      if (take_fill_slot[b]) begin
         grant_way_q[b] <= fill_way;
       end
       if (take_lookup_any[b]) begin

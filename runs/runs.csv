@@ -8,3 +8,5 @@ r06,c6e0700,48,placed,66489,78520,37151,306.99 x 204.66,0.617,10.3,-4.7,-26.0,no
 r07,c6e0700,48,placed,66489,78632,37167,306.99 x 204.66,0.617,15.2,-42.8,-182.8,not run,not run,not run,r04_placement.rst
 r08,c6e0700 with WALKERS = 56,56,placed,71866,87985,38273,310.23 x 206.82,0.622,17.0,-70.5,-206.5,not run,not run,not run,r08_walkers_56.rst
 r09,c6e0700,48,placed,66489,82196,37374,306.99 x 204.66,0.621,16.0,-94.4,-640.7,not run,not run,not run,r09_two_corners.rst
+r10,c6e0700,48,routed,66489,85424,37833,306.99 x 204.66,0.628,15.4,22.8,0.0,5.8,0,32,r10_clock_tree_and_route.rst
+r11,c6e0700,48,routed,66489,83839,37664,306.99 x 204.66,0.626,7.4,16.6,0.0,4.0,0,32,r10_clock_tree_and_route.rst

@@ -1,0 +1,190 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $::env(FLOW_DIR)/7_placed.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corners [lmap scene [sta::scenes] {$scene name}]
+if {[lsort $corners] ne {ff ss}} {
+  error "cts: the session needs the corners ss and ff, found '$corners'"
+}
+
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops,
+# so their clock pins are taken off before the tree and hung on the register tree after it
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# register tree, buffers only so that every leaf keeps the polarity of its branch
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_cts_config -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -max_skew 40 -max_slew 55 -no_inverters
+
+# each SRAM takes the leaf of its own branch whose driver stands nearest its clock pin
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# nets of a branch's buffer tree, down to its flops and finer gates
+proc branch_nets {net} {
+  set nets {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && ![string match sram_clock_buffer_* [$inst getName]]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# mean of the early and late rising arrival at a pin at the slow corner
+proc rising_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set target [mean_clock_arrival clk ss]
+puts [format "cts: mean register clock arrival %.1f ps at ss" $target]
+
+# each SRAM gets a strong buffer of its own, fed from the net of its branch, within reach of its pin,
+# whose arrival plus the buffer comes nearest the registers' mean; one leaf can't carry the 25 fF
+# of several SRAM clock pins, and a leaf picked by distance alone put SRAMs up to 80 ps late
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_delay 45.0
+set reach [expr {60 * $dbu}]
+set index 0
+foreach entry $sram_pins {
+  lassign $entry pin root_name
+  lassign [pin_centre $pin] x y
+  set best ""
+  set best_cost inf
+  foreach net [branch_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    lassign [pin_centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    set cost [expr {abs([rising_arrival $driver_pin] + $buffer_delay - $target) + ($distance > $reach ? 1000.0 * $distance / $dbu : 0)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no net of $root_name for [[$pin getInst] getName]"
+  }
+
+  # the buffer stands in the channel, clear of the macro's halo
+  set macro_box [[$pin getInst] getBBox]
+  set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3 : 3}]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  $buffer setLocation [expr {$x + $outward * $dbu}] [expr {min($y, [$macro_box yMax] - 2 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  incr index
+
+  # the next choice sees the load that this buffer added
+  estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# an SRAM that still comes late moves up one level of its branch, as far as the root gate
+set tolerance 25.0
+foreach round {1 2 3} {
+  set moved 0
+  foreach entry $sram_pins {
+    set pin [lindex $entry 0]
+    set late [expr {[rising_arrival [get_pins -of_objects [get_nets [[$pin getNet] getName]] -filter "direction == input"]] - $target}]
+    if {$late <= $tolerance} continue
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    incr moved
+  }
+  puts "cts: round $round moved $moved SRAM buffers up the tree"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+puts "cts: $index SRAM clock pins hung on the register tree"
+
+# port budgets follow the finished tree
+estimate_parasitics -placement
+read_constraints
+report_clock_skew -digits 1 > $report_dir/cts_skew_tree.rpt
+
+# the tree stays as built, since repair would trade its skew for slack
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match sram_clock_buffer_* $name]
+      || [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch $tree_cells
+
+# setup in the functional mode only: with the enable free, its paths to the root gates
+# would be timed at the functional period, and shift runs at 10 ns
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
+# hold at both corners, with the enable free for the shift hops, then as the functional mode times it;
+# the fakeram inputs ask for about 50 ps of hold
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch $tree_cells
+detailed_placement
+check_placement
+
+# functional mode, as sign-off times it
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1 > $report_dir/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1 > $report_dir/cts_hold_$corner.rpt
+}
+report_worst_slack -max > $report_dir/cts_wns.rpt
+report_tns -max > $report_dir/cts_tns.rpt
+report_worst_slack -min > $report_dir/cts_hold.rpt
+report_checks -path_delay max -path_group clk -group_path_count 50 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/cts_hold_paths.rpt
+report_design_area > $report_dir/cts_area.rpt
+report_cell_usage > $report_dir/cts_cells.rpt
+unset_case_analysis [get_ports scan_en]
+
+flow_hook cts
+save_stage 8_cts

@@ -10,3 +10,6 @@ r08,c6e0700 with WALKERS = 56,56,placed,71866,87985,38273,310.23 x 206.82,0.622,
 r09,c6e0700,48,placed,66489,82196,37374,306.99 x 204.66,0.621,16.0,-94.4,-640.7,not run,not run,not run,r09_two_corners.rst
 r10,c6e0700,48,routed,66489,85424,37833,306.99 x 204.66,0.628,15.4,22.8,0.0,5.8,0,32,r10_clock_tree_and_route.rst
 r11,c6e0700,48,routed,66489,83839,37664,306.99 x 204.66,0.626,7.4,16.6,0.0,4.0,0,32,r10_clock_tree_and_route.rst
+r12,096b5f8,56,placed,73705,84895,38617,310.23 x 206.82,0.620,not measured,-25.0,-25.1,not run,not run,not run,r12_walkers_56_closure.rst
+r13,096b5f8 with port regions,56,placed,73705,not measured,38818,310.23 x 206.82,0.620,not measured,-36.2,-258.3,not run,not run,not run,r12_walkers_56_closure.rst
+r14,65b2ef4,56,placed,74142,not measured,38935,313.47 x 208.82,0.620,not measured,-21.6,-21.6,not run,not run,not run,r12_walkers_56_closure.rst

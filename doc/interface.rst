@@ -110,7 +110,7 @@ Several ways of one set can hold the same page, because a request that missed wh
 Page-table walk
 ---------------
 
-A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are ``WALKERS`` walkers (48, set in the package ``tlb_pkg``), and the pending-request table holds twice as many requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
+A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are ``WALKERS`` walkers (56, set in the package ``tlb_pkg``), and the pending-request table holds twice as many requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
 
 VMID table. Each of the 64 VMIDs has a base (the PPN of its top-level table, 28 bits) and attributes (21 bits), written by REBIND.
 

@@ -64,7 +64,7 @@ Units
      - ``u_core_reset``, ``u_ring_reset``
      - Two-flop synchroniser and two distribution stages for ``rst_n`` and ``ring_rst_n``.
 
-The SRAMs, clock gates and synchronisers are used only through the wrappers ``tlb_sram_256x64``, ``tlb_sram_128x64``, ``tlb_sram_64x28``, ``tlb_sram_64x21``, ``tlb_clock_gate`` and ``tlb_sync``. The macro inside each SRAM wrapper is ``u_macro``. ``WALKERS`` is set in package ``tlb_pkg``. It is planned at 48 and may lie between 16 and 56. Its final value is set from the first synthesis, to come nearest 85,000 cells, and is recorded with the run that gave it.
+The SRAMs, clock gates and synchronisers are used only through the wrappers ``tlb_sram_256x64``, ``tlb_sram_128x64``, ``tlb_sram_64x28``, ``tlb_sram_64x21``, ``tlb_clock_gate`` and ``tlb_sync``. The macro inside each SRAM wrapper is ``u_macro``. ``WALKERS`` is set in package ``tlb_pkg``. It was planned at 48 and may lie between 16 and 56. The first synthesis gave 66,489 cells at 48 and about 670 cells for each further walker (71,866 at 56), so no setting in the range reaches 85,000 cells, and ``WALKERS`` is 56, the nearest. The counts are recorded with runs r01, r08 and r12 to r14 of the implementation record.
 
 Hit pipeline
 ------------
@@ -362,7 +362,7 @@ Root clock gates stand together in a small fence at the clock root, just below t
    * - One per bank (8)
      - Bank logic and its four SRAMs
      - A slot granted to the bank, or a sweep in progress
-   * - One per group of 8 walkers (6 at 48)
+   * - One per group of 8 walkers (7 at 56)
      - Those walkers
      - Any walker of the group active, or the group holding the lowest free walker when the merge input's registered valid is high
    * - Walk cache

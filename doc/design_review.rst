@@ -1,7 +1,7 @@
 Grosseto-TLB design review
 ==========================
 
-Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan and rows R13 to R16 from a second review of the plan. A covering run marked planned has not been run yet, and no result is claimed for it.
+Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan and rows R13 to R16 from a second review of the plan. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -16,79 +16,79 @@ Each row is a case that was worked through the plan as first written and broke i
      - The four ports hit four different banks. A four-entry response queue holds each credit from the grant (edge 1) to the dequeue (edge 7), so a port gets 4/7 of a lookup a cycle and the block 2.3 hits a cycle against 3.96, with the latency rising to 9 cycles. If a miss also kept its credit until its walk answered, a port could hold only four walks, which gives about 1,260 cycles of walk occupancy against 432.
      - serious
      - Eight-entry response queues with seven credits for the seven-cycle loop. A lookup that misses returns its response credit at the compare, and walk responses use the slot that no credit holds.
-     - hit_stream run (planned): ``FIGURE hits_per_cycle`` at least 3.96 and ``FIGURE hit_latency_cycles`` at most 7. miss_stream run (planned): walk occupancy at most 432.
+     - hit_stream run (passes at commit 65b2ef4): ``FIGURE hits_per_cycle`` at least 3.96 and ``FIGURE hit_latency_cycles`` at most 7. miss_stream run (passes at commit 65b2ef4): walk occupancy at most 432.
    * - R2
      - Port p always uses bank p. Two miss credits per bank are held from the grant to the compare at edge 4 and come back at edge 5 or 6, so a bank takes 0.4 to 0.5 lookups a cycle and the block 1.6 to 2.0 hits a cycle.
      - serious
      - Six-entry miss queue per bank. A lookup that hits returns its miss credit at the compare.
-     - hit_stream run (planned), with a fixed bank for each port as well as banks in rotation.
+     - hit_stream run (passes at commit 65b2ef4), with a fixed bank for each port as well as banks in rotation.
    * - R3
      - ``rst_n`` ends and ``cmd_ready`` rises at once. A REBIND of VMID 40 is written before the initial sweep has cleared entry 40, so VMID 40 ends unbound. With ``ring_rst_n`` released more than 256 cycles after ``rst_n``, the request ports open while the core's copy of the configuration still holds its reset values.
      - serious
      - ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low after a core reset until both the initial sweep and the first configuration load have finished.
-     - resets run (planned): a command and a request offered in the first cycle after each reset ends, and a late ``ring_rst_n`` release.
+     - resets_core and resets_ring runs (pass at commit 65b2ef4): a command and a request offered in the first cycle after each reset ends, and a late ``ring_rst_n`` release.
    * - R4
      - A two-cycle ``rst_n`` lets walker 7 issue an AR before the reset reaches the AXI master. After the reset walker 7 starts a new walk, and the old beat with ID 7 returns 400 cycles later and is decoded as the new walk's entry. ``axi_arvalid`` can also stay high while the hub is in reset.
      - serious
      - ``axi_arvalid`` is low from the first cycle of the internal reset. The minimum length of ``rst_n`` is the reset latency to the AXI master plus the hub's own latency plus one cycle, given in the interface as 16 cycles.
-     - resets run (planned): an AR in each cycle around a reset of exactly the minimum length, with the bus model dropping reads at its own reset and flagging any beat of a read issued before it.
+     - resets_core and resets_ring runs (pass at commit 65b2ef4): an AR in each cycle around a reset of exactly the minimum length, with the bus model dropping reads at its own reset and flagging any beat of a read issued before it.
    * - R5
      - Every walker waits for an R beat when ``rst_n`` falls. With no traffic the root clock gates stay closed, so the synchronous reset never clocks the walkers, and they still wait after the reset. A random start state fails the same way.
      - serious
      - The internal reset is ORed into the enable of every clock gate, and the gates' latch cycle is counted in each reset's minimum length.
-     - resets run (planned) from a random start state, with the clock gates' enables observed. Gate-level simulation with random initial values and the four-state simulation after reset (planned).
+     - resets_core and resets_ring runs (pass at commit 65b2ef4) from a random start state, with the clock gates' enables observed. Gate-level simulation with random initial values and the four-state reset check (``make bench-reset-x``, passes at commit 65b2ef4; gate-level simulation not run yet).
    * - R6
      - Every walker group's gate is closed and a miss allocates walker 0 in the merge cycle. The gate enable is then timed against the clock at the root, about 270 ps early, which gives about 600 ps of path against 573 ps available at SS.
      - serious
      - A walker group's gate opens one cycle ahead of the allocation, from the registered valid of the merge input.
-     - Placed timing at SS after the first placement (planned), with the gate enable paths listed in its run record.
+     - Placed timing at SS after the first placement (runs r01 to r14; the gate enable paths do not appear among the violating paths), with the gate enable paths listed in its run record.
    * - R7
      - After an INV_VMID the sweeps end but ``cmd_ack_ready`` stays low. Every walker allocated in the VMID stays stale, so nothing joins or fills, and every request of that VMID needs a four-read walk of its own.
      - minor
      - The stale-from-allocation window ends when the sweeps end. ``cmd_ready`` still stays low until the acknowledge handshake.
-     - commands run (planned) with ``cmd_ack_ready`` held low after the sweeps.
+     - commands run (passes at commit 65b2ef4) with ``cmd_ack_ready`` held low after the sweeps.
    * - R8
      - A core reset while the ring domain captures a status snapshot clears the data under the capture. After a short reset the core can load the next snapshot while the ring side is still capturing.
      - minor
      - Snapshot data registers have no reset, and after a core reset the snapshot request stays low for at least three ring periods.
-     - resets run (planned): a core reset in each cycle of a snapshot transfer, with ring reads compared against the reference model.
+     - resets_core and resets_ring runs (pass at commit 65b2ef4): a core reset in each cycle of a snapshot transfer, with ring reads compared against the reference model.
    * - R9
      - A 16 um bank channel with 2 um macro halos leaves rows of 12 um, which get no taps, so every cell of the bank logic fails the tap rule.
      - minor
      - 19 um channels, which leave rows of 15 um or more. A bank is then 52.4 x 84 um, a wing 105 x 168 um and the spine about 88 um.
-     - CI's early sign-off run on the placed design for the tap rule, and the floorplan check script (planned).
+     - CI's early sign-off run on the placed design for the tap rule, and the floorplan check script (both pass on the placed design in CI).
    * - R10
      - An INV_VA in VMID 2 rightly keeps a VMID 1 entry filled before it, but the invariants as first written forbid every entry derived from a read made before the command.
      - minor
      - Both ordering invariants are stated within the command's scope.
-     - The Murphi models (``make model``) and the testbench's checker use the scoped invariants, and the commands run mixes VMIDs (planned).
+     - The Murphi models (``make model``) and the testbench's checker use the scoped invariants, and the commands run mixes VMIDs (passes at commit 65b2ef4).
    * - R11
      - ``cells = 170000`` in the limits lets the size check pass up to 255,000 cells, far beyond the machine's limit of about 110,000 cells for one level, and the 60 ps skew target is missing from the limits.
      - not accepted
      - The cells setting is a ceiling at twice the estimate, because synthesis settings alone move the count by about half. The count is taken at the first synthesis and ``WALKERS`` is set to come nearest 85,000. The sign-off skew figure counts only the level's registers and not the SRAM clock pins, so a script of the project's own measures skew over flops and SRAMs together.
-     - Cell count of the first synthesis in its run record, and the skew script in the first full pass (planned).
+     - Cell count of the first synthesis in its run record, and the skew script (54.2 ps at SS on the 48-walker routed design, run r11).
    * - R12
      - "3:2, wide side north-south" could be read as a core that is long from north to south.
      - not accepted
      - The wide sides are the north and south edges, which carry the request and response ports (424 signals) and the AXI port (about 205). The west edge carries about 130.
-     - The floorplan check script holds the outline's width to 1.5 times its height (planned).
+     - The floorplan check script holds the outline's width to 1.5 times its height (passes in CI).
    * - R13
      - An INV_VMID of VMID 5 is accepted while walker 12 of VMID 5 is on the first of four reads. The sweeps end and the command is acknowledged while walker 12 still reads the old tables, and it then answers its joined requests from them after the acknowledge. On port 2, held not ready, hits of VMID 5 taken from old entries wait in the response queue and leave after the acknowledge.
      - serious
      - The acknowledge waits for the sweeps, then for every stale walker to be freed, and then for every response that is in the hit pipeline or a response queue at that point to be taken.
-     - commands run (planned): commands against walks in scope of up to four reads and against a response port held not ready, with the checker failing any response from old tables after the acknowledge. Murphi models (``make model``), whose variants without these rules must fail (planned).
+     - commands run (passes at commit 65b2ef4): commands against walks in scope of up to four reads and against a response port held not ready, with the checker failing any response from old tables after the acknowledge. Murphi models (``make model``), whose variants without these rules fail (make model, all ten variants fail and both models pass).
    * - R14
      - A request on page X waits in a miss queue while the walk that it missed fills way 1 and is freed. It then starts a second walk, which fills way 3. If the mapping of X changed between the two walks, the ways hold different PPNs, and an AND-OR way select returns the OR of both, a page that neither mapping names.
      - serious
      - A lookup uses only the lowest-numbered matching way, and a sweep clears every match. The walk cache follows the same rules.
-     - merge_storm run (planned): misses on one page timed around the walker's free, with the page remapped between the two walks, and the checker accepting only a whole translation. commands run (planned) checks that both copies are removed. Murphi models (``make model``, planned).
+     - merge_storm run (passes at commit 65b2ef4): misses on one page timed around the walker's free, with the page remapped between the two walks, and the checker accepting only a whole translation. commands run (passes at commit 65b2ef4) checks that both copies are removed. Murphi models (``make model``, both pass).
    * - R15
      - A walk of page X ends in a translation fault, and its requester retries at once. Each retry joins the faulted walker before it is freed, so the walker stays allocated while retries come. The driver then maps X, which needs no command, but every retry still gets the stored fault.
      - serious, because a demand-paging retry loop never ends, and mapping a page that was not valid gives the driver no reason to send a command
      - A walk that has ended in a fault takes no new join, so the next miss on the page walks again.
-     - pages_faults run (planned): a faulting page retried at full rate while its entry is made valid, with the retries required to see the mapping. Murphi models (``make model``, planned).
+     - faults run (passes at commit 65b2ef4): a faulting page retried at full rate while its entry is made valid, with the retries required to see the mapping. Murphi models (``make model``, both pass).
    * - R16
      - A ring reset arrives during a configuration load. The ring registers take their reset values while the core captures them, so the core's copy can hold a mix of old and reset bits, which the first plan kept until the next write.
      - minor, because the copy holds only the walk-cache enable, the fill enable and the walker limit, which change throughput but never a translation or a response
      - Configuration reaches the core from holding registers without reset that change only while the handshake is idle, and a new load follows every ring reset.
-     - ring and resets runs (planned): a ring reset in each cycle of a load, with the core's copy checked to be the old or the new configuration in every cycle.
+     - ring, resets_core and resets_ring runs (pass at commit 65b2ef4): a ring reset in each cycle of a load, with the core's copy checked to be the old or the new configuration in every cycle.

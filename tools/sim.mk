@@ -27,7 +27,7 @@ TB_VERILATOR = verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
   --x-assign unique --x-initial unique -Itb --top-module $(TB_TOP)
 TB_BIN = $(TB_DIR)/verilator/$(TB_TOP)
 
-.PHONY: bench bench-build bench-poppy bench-reset-x
+.PHONY: bench bench-build bench-four-state bench-reset-x
 
 $(TB_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_INCLUDES)
 	@mkdir -p $(TB_DIR)
@@ -51,7 +51,7 @@ bench: $(TB_BIN)
 	done; exit $$status
 
 # the same runs in four states
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(TB_DIR)/poppy
 	@status=0; for run in $(TB_RUNS); do \
 	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
@@ -70,3 +70,111 @@ bench-reset-x:
 	  || { tail -20 $(TB_DIR)/poppy/reset_x.log; exit 1; }
 	@grep -v '^poppy: ' $(TB_DIR)/poppy/reset_x.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -20 $(TB_DIR)/poppy/reset_x.log; exit 1; }
 	@echo "reset check passed"
+
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_MACROS = $(wildcard rtl/macros/*.v)
+SCAN_SIM = poppy sim --top scan_shift_tb -nospecify --threads 4 --build-threads 4
+SCAN_BREAK = --chain 5 --position 300
+
+.PHONY: scan-shift scan-shift-selftest
+
+# $(call scan_shift_run,netlist,chain list,folder): bench and simulation into folder/sim.log, which ends with the exit code
+define scan_shift_run
+	@rm -rf $(3) && mkdir -p $(3)
+	@{ test -n "$(SCAN_CELLS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; echo "SCAN SHIFT FAIL"; false; }; } > $(3)/sim.log 2>&1 \
+	  && python3 scripts/scan_shift.py --netlist $(1) --chains $(2) --cells $(SCAN_CELLS) --out $(3) >> $(3)/sim.log 2>&1 \
+	  && timeout 600 $(SCAN_SIM) $(SCAN_CELLS) $(3)/scan_shift_cells.v $(SCAN_MACROS) $(1) $(3)/scan_shift_tb.sv >> $(3)/sim.log 2>&1; \
+	  echo "exit $$?" >> $(3)/sim.log
+endef
+
+# last line of the bench, without the simulator's own lines and the exit code
+scan_shift_verdict = grep -v '^poppy: ' $(1)/sim.log | sed '$$d' | tail -n 1
+scan_shift_exit = tail -n 1 $(1)/sim.log
+
+# passes only when the simulator exits 0 and the bench ends with the pass line
+scan-shift:
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR)/run)
+	@grep -v '^poppy: ' $(SCAN_DIR)/run/sim.log | sed '$$d' | tail -n 40
+	@test "$$($(call scan_shift_exit,$(SCAN_DIR)/run))" = "exit 0" \
+	  && test "$$($(call scan_shift_verdict,$(SCAN_DIR)/run))" = "SCAN SHIFT PASS" \
+	  || { echo "scan shift check failed, see $(SCAN_DIR)/run/sim.log"; exit 1; }
+
+# each broken input must end in the fail line with a non-zero exit, and only the broken chain may fail
+scan-shift-selftest:
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 scripts/scan_shift_break.py rewire $(SCAN_BREAK) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/broken/rewired.v
+	python3 scripts/scan_shift_break.py swap $(SCAN_BREAK) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/broken/swapped.txt
+	python3 scripts/scan_shift_break.py drop $(SCAN_BREAK) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/broken/dropped.txt
+	$(call scan_shift_run,$(SCAN_DIR)/broken/rewired.v,$(SCAN_CHAINS),$(SCAN_DIR)/rewired)
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_DIR)/broken/swapped.txt,$(SCAN_DIR)/swapped)
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_DIR)/broken/dropped.txt,$(SCAN_DIR)/dropped)
+	@status=0; chain=$$(echo '$(SCAN_BREAK)' | awk '{print $$2}'); \
+	for case in rewired swapped; do \
+	  failing=$$(grep -E '^ +[0-9]+ +[0-9]+ +FAIL' $(SCAN_DIR)/$$case/sim.log | awk '{print $$1}' | tr '\n' ' '); \
+	  grep -E '^ +[0-9]+ +[0-9]+ +FAIL' $(SCAN_DIR)/$$case/sim.log | sed "s/^/$$case: /"; \
+	  if [ "$$($(call scan_shift_exit,$(SCAN_DIR)/$$case))" != "exit 0" ] \
+	    && [ "$$($(call scan_shift_verdict,$(SCAN_DIR)/$$case))" = "SCAN SHIFT FAIL" ] && [ "$$failing" = "$$chain " ]; \
+	  then echo "$$case: caught"; else echo "$$case: NOT CAUGHT"; status=1; fi; \
+	done; \
+	grep 'chain list' $(SCAN_DIR)/dropped/sim.log | sed 's/^/dropped: /'; \
+	if [ "$$($(call scan_shift_exit,$(SCAN_DIR)/dropped))" != "exit 0" ] \
+	  && [ "$$($(call scan_shift_verdict,$(SCAN_DIR)/dropped))" = "SCAN SHIFT FAIL" ] \
+	  && grep -q 'chain list does not match' $(SCAN_DIR)/dropped/sim.log; \
+	then echo "dropped: caught"; else echo "dropped: NOT CAUGHT"; status=1; fi; \
+	exit $$status
+
+# gate-level activity of the idle and workload runs on the final netlist, each over the window that its figures mark
+POWER_DIR ?= build/power
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_TOP = grosseto_tlb_power_tb
+POWER_BENCH = tb/power/grosseto_tlb_power_tb.sv
+POWER_RUN_idle = +test=idle
+POWER_RUN_workload = +test=workload +seed=11
+POWER_KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+POWER_CELLS = $(POWER_DIR)/cells/asap7_R.v $(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v
+POWER_SIM = poppy sim -I tb --timescale 1ns/1ps --cache $(POWER_DIR)/cache --seed $(TB_SEED) --threads 4
+
+.PHONY: power-activity
+
+# Poppy writes activity only inside modules without a specify block, so the kit's models are copied without theirs,
+# each delayed input tied to its pin. The LVT and SLVT copies are renamed from RVT, less the cells that tb/cells models.
+$(POWER_DIR)/cells/asap7_R.v: $(POWER_KIT_MODELS)
+	@test -n "$^" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	cat $^ | awk '/^[ \t]*`(end)?celldefine/ {next} \
+	  /^[ \t]*specify/ {inside = 1} !inside {print} /^[ \t]*endspecify/ {inside = 0} \
+	  /^[ \t]*wire[ \t]+delayed_/ {rest = $$0; \
+	    while (match(rest, /delayed_[A-Za-z0-9_]+/)) { \
+	      name = substr(rest, RSTART, RLENGTH); rest = substr(rest, RSTART + RLENGTH); \
+	      if (name !~ /__/) printf "\tassign %s = %s;\n", name, substr(name, 9) } }' > $@
+
+$(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v: $(POWER_DIR)/cells/asap7_%.v: $(POWER_DIR)/cells/asap7_R.v $(TB_CELLS)
+	awk '/^primitive/ {inside = 1} !inside {print} /^endprimitive/ {inside = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  | awk -v own="$(notdir $(basename $(TB_CELLS)))" 'BEGIN {split(own, names, " "); for (i in names) skip[names[i]] = 1} \
+	    /^module / {name = $$2; sub(/[ (].*/, "", name); dropped = (name in skip)} !dropped {print} /^endmodule/ {dropped = 0}' > $@
+
+# The RTL run gives the window, and the netlist run must print the same figures with no bench error up to its end.
+# The activity reader takes escapes in net names only, so they are dropped from instance names, which need none.
+$(POWER_DIR)/%.saif: $(POWER_NETLIST) $(POWER_CELLS) $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_INCLUDES) $(POWER_BENCH)
+	@test -n "$(POWER_RUN_$*)" || { echo "no activity run named $*"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	$(POWER_SIM) --top $(TB_TOP) $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(POWER_RUN_$*) $(TB_PERIOD) > $(POWER_DIR)/$*_rtl.log 2>&1 \
+	  && grep -v '^poppy: ' $(POWER_DIR)/$*_rtl.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "the RTL run $* failed, see $(POWER_DIR)/$*_rtl.log"; exit 1; }
+	@from=$$(sed -n 's/^FIGURE $*_from_ns //p' $(POWER_DIR)/$*_rtl.log); to=$$(sed -n 's/^FIGURE $*_to_ns //p' $(POWER_DIR)/$*_rtl.log); \
+	test -n "$$from" && test -n "$$to" || { echo "the RTL run $* prints no $*_from_ns and $*_to_ns"; exit 1; }; \
+	echo "$*: activity of $(POWER_NETLIST) from $$from to $$to ns"; \
+	$(POWER_SIM) -nospecify -initreg random:$(TB_SEED) --top $(POWER_TOP) \
+	  $(POWER_NETLIST) $(POWER_CELLS) $(TB_CELLS) $(filter %_pkg.sv rtl/macros/%,$(TB_RTL)) $(TB_FILES) $(POWER_BENCH) \
+	  --activity $@.raw --activity-scope $(POWER_TOP).bench.dut --activity-from $$(awk -v t=$$from 'BEGIN {printf "%d", t * 1000 + 0.5}') \
+	  $(POWER_RUN_$*) $(TB_PERIOD) +window_to_ns=$$to > $(POWER_DIR)/$*_gates.log 2>&1 \
+	  || { echo "the netlist run $* failed, see $(POWER_DIR)/$*_gates.log"; exit 1; }; \
+	grep -qx "FIGURE $*_from_ns $$from" $(POWER_DIR)/$*_gates.log && grep -qx "FIGURE $*_to_ns $$to" $(POWER_DIR)/$*_gates.log \
+	  && grep -q '^WINDOW END .*, 0 bench errors$$' $(POWER_DIR)/$*_gates.log && ! grep -q '^ERROR' $(POWER_DIR)/$*_gates.log \
+	  || { echo "the netlist run $* left the RTL run's window or failed a check, see $(POWER_DIR)/$*_gates.log"; exit 1; }
+	sed '/^(INSTANCE / s/\\//g' $@.raw > $@ && rm $@.raw
+
+power-activity: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif

@@ -42,7 +42,8 @@ read_rtl -top grosseto_tlb {*}[lmap source $sources {list $source}]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# inner stages and clock gating hints for the equivalence check
+synthesize -stages $out_dir/hints
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
@@ -50,3 +51,4 @@ report_design_area > $out_dir/area.rpt
 report_checks -path_count 30 -group_path_count 30 > $out_dir/paths.rpt
 report_estimate -path_count 20 > $out_dir/estimate.rpt
 write_netlist $out_dir/grosseto_tlb.v
+write_hints $out_dir/hints

@@ -167,6 +167,8 @@ Page-table entry (64 bits):
 
 Walk cache. Two banks of 4 ways by 128 sets hold pointers to level 1, 2 and 3 tables, filled from the intermediate entries of each walk that is not stale. A walk looks up the pointer to its deepest table first (level 3, tagged by VMID and VPN bits 35 to 9), then level 2 (bits 35 to 18), then level 1 (bits 35 to 27), and reads the tables below the deepest hit. Configuration can turn the walk cache off (CTRL bit 0).
 
+A pointer is held in the bank given by the lowest bit of its tag (VPN bit 9, 18 or 27), in the set given by the next seven tag bits with the VMID XORed into set bits 5 to 0. A fill writes a way of its own set only, the way named by a round-robin counter of its bank, so four fills in a row to one bank use four different ways. A pointer is removed only by a sweep whose scope holds it, by a later fill of its own set into its way, or by a core reset. A walk whose level-3 pointer is present therefore reads exactly one entry, and one whose deepest pointer present is for level 2 or level 1 reads two or three. A probe that meets a fill in its bank or a sweep counts as a miss, and no pointer of any VMID is filled from the acceptance of a command until its sweeps have ended, so a walk can read more entries while other walks fill the walk cache or a command runs.
+
 A walk that ends with a valid leaf fills the bank (unless configuration turns fills off, CTRL bit 1) and answers every request joined to it, each with its own permission check. A walk that ends in a fault (status 2 or 3) fills nothing, answers every request joined to it with that status, and takes no new join, so a later miss on the page walks again. A walker is free again when its fill has been written or dropped and every joined request has been answered.
 
 AXI4 read master

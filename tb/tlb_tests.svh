@@ -201,6 +201,7 @@ task automatic test_merge_storm();
   logic [26:0] region;
   logic [35:0] few [4];
   logic [35:0] many [60];
+  logic [35:0] pair;
   longint word;
   int limit;
   watchdog_cycles = 40000;
@@ -209,6 +210,19 @@ task automatic test_merge_storm();
   warm_regions(7, region, 8, 120);
   latency_min = 400;
   latency_max = 400;
+
+  // two ports miss on one page in consecutive cycles, so the second joins the first walk
+  pair = page_of(region + 27'(5), 300);
+  map4k(7, pair);
+  clear_read_counts();
+  send(0, 7, pair);
+  tick();
+  send(1, 7, pair);
+  wait_quiet();
+  word = model.entry_word(7, pair, 3);
+  if (!reads_of_word.exists(word) || reads_of_word[word] != 1 || reads_total != 1) begin
+    fail($sformatf("two misses on %09h in consecutive cycles made %0d table reads", pair, reads_total));
+  end
 
   // the same page on every port in one cycle, then four pages from every port
   for (int i = 0; i < 4; i++) few[i] = page_of(region + 27'(i), 10 + i * 9);
@@ -414,8 +428,26 @@ task automatic test_commands();
   sweep_every_set(30, 25'h0_7a5c);
   status_expect(0, "after the sweeps of every set");
   for (int trial = 0; trial < 8; trial++) walk_cache_case(32, trial);
+  bind_vmid(34);
+  watchdog_cycles = edge_count + 140000;
+  for (int bank = 0; bank < 2; bank++) begin
+    for (int index = 0; index < 7; index++) walk_cache_sets_case(34, bank, index);
+  end
   fill_way_case(33);
   status_expect(0, "after the fill-way case");
+
+  // one walk against a command at every point of its life, held responses, joins and sweep races
+  watchdog_cycles = edge_count + 200000;
+  bind_vmid(35);
+  for (int offset = 0; offset < 48; offset++) command_window_case(35, offset);
+  bind_vmid(36);
+  held_response_case(36);
+  bind_vmid(37);
+  join_storm_case(37);
+  bind_vmid(38);
+  bind_vmid(39);
+  sweep_fill_race_case(38, 39);
+  status_expect(0, "after the command window cases");
 endtask
 
 // large pages and faults of every kind
@@ -1249,6 +1281,61 @@ task automatic walk_cache_case(int vmid, int trial);
   end
 endtask
 
+// Eight pointers in one bank, four in set A and then four in set B, where B differs from A in set bit
+// index only. Four fills in a row to one bank use four different ways, so both sets keep all four,
+// and a walk under each pointer reads its level-3 entry alone. Any address bit of a way that does not
+// reach its SRAM makes A and B one set of eight pointers, and a later walk then reads twice.
+task automatic walk_cache_sets_case(int vmid, int bank, int index);
+  logic [8:0] top;
+  logic [8:0] regions [2];
+  logic [6:0] sets [2];
+  logic [6:0] warm_sets [2];
+  logic [35:0] filled [8];
+  logic [35:0] checked [8];
+  logic [35:0] warm [2];
+  int reads;
+  longint latency;
+
+  top = 9'(9'h140 + 9'(bank * 7 + index));
+  regions[0] = {8'h21, !1'(bank)};
+  regions[1] = {8'h5c, !1'(bank)};
+  sets[0] = 7'h35 & ~(7'(1) << index);
+  sets[1] = sets[0] | (7'(1) << index);
+  warm_sets[0] = 7'h0f;
+  warm_sets[1] = 7'h70;
+  for (int n = 0; n < 8; n++) begin
+    filled[n] = {top, regions[n[1]], n[0], sets[n[2]], 1'(bank), 9'h011};
+    checked[n] = {top, regions[n[1]], n[0], sets[n[2]], 1'(bank), 9'h1e6};
+    map4k(vmid, filled[n]);
+    map4k(vmid, checked[n]);
+  end
+  for (int r = 0; r < 2; r++) begin
+    warm[r] = {top, regions[r], 1'b0, warm_sets[r], !1'(bank), 9'h0a2};
+    map4k(vmid, warm[r]);
+  end
+  command(CMD_INV_ALL, 0, 64'h0);
+
+  // level-1 and level-2 pointers, with their level-3 pointers in the other bank
+  for (int r = 0; r < 2; r++) begin
+    probe(r, vmid, warm[r], reads, latency);
+    if (reads != 4 - r) fail($sformatf("walk-cache sets case: a walk of %09h made %0d table reads, expected %0d", warm[r], reads, 4 - r));
+  end
+
+  // eight fills in a row to the bank, each walk under a cached level-2 pointer
+  for (int n = 0; n < 8; n++) begin
+    probe(n % 4, vmid, filled[n], reads, latency);
+    if (reads != 2) fail($sformatf("walk-cache sets case: a walk of %09h under a cached level-2 pointer made %0d table reads", filled[n], reads));
+  end
+
+  for (int n = 0; n < 8; n++) begin
+    probe((n + 1) % 4, vmid, checked[n], reads, latency);
+    if (reads != 1) begin
+      fail($sformatf("walk-cache bank %0d lost the level-3 pointer of %09h (set %02h, next to set %02h) after eight fills in two sets, so a walk made %0d table reads",
+                     bank, checked[n], sets[n[2]], sets[!n[2]], reads));
+    end
+  end
+endtask
+
 // a fill writes the first way that was invalid at lookup time, else the round-robin way
 task automatic fill_way_case(int vmid);
   logic [35:0] pages [8][5];
@@ -1295,6 +1382,142 @@ task automatic fill_way_case(int vmid);
     end
     if (misses == 0) fail($sformatf("bank %0d kept five pages in one set of four ways", b));
   end
+endtask
+
+// A page moves to a new leaf table, its miss is sent, and INV_VMID is presented offset cycles later,
+// so over the offsets the command meets the miss before the merge, in the mark cycle, during the
+// read and while the fill waits for its slot. After the acknowledge the page must walk again.
+task automatic command_window_case(int vmid, int offset);
+  logic [35:0] page;
+  logic [35:0] neighbour;
+  longint old_table [$];
+  int reads;
+  longint latency;
+  page = {9'(9'h180 + offset), 9'h0a3, 9'h05c, 9'h017};
+  neighbour = {page[35:9], 9'h1c2};
+  map4k(vmid, page);
+  map4k(vmid, neighbour);
+  model.track(6'(vmid), page);
+  probe(0, vmid, neighbour, reads, latency);
+  if (reads != 4) fail($sformatf("command window case: a walk of %09h made %0d table reads", neighbour, reads));
+
+  old_table.delete();
+  old_table.push_back(longint'(model.entry_table(vmid, page, 3)));
+  model.write_entry(vmid, page, 2, model.make_pointer(model.new_table(vmid)));
+  map4k(vmid, page, 1, 1, 20 + offset);
+  model.refresh();
+  send(1, vmid, page);
+  tick(offset);
+  command(CMD_INV_VMID, vmid, 64'h0, 0);
+  wait_commands();
+  wait_quiet();
+  release_pages(old_table);
+
+  probe_expect(2, vmid, page, expect_ok(leaf_ppn(vmid, page, 20 + offset), 0, 1, 1), reads);
+  if (reads != 4) begin
+    fail($sformatf("INV_VMID presented %0d cycles after a miss of %09h: after the acknowledge the page made %0d table reads, so a walk of the old table filled",
+                   offset, page, reads));
+  end
+endtask
+
+// Hits and a stale walk answer into response queues that no port takes. The acknowledge must wait
+// until those responses have left, because they carry translations read before the command.
+task automatic held_response_case(int vmid);
+  logic [35:0] hits [3];
+  logic [35:0] walked;
+  logic [35:0] neighbour;
+  int reads;
+  int acked;
+  longint latency;
+  for (int i = 0; i < 3; i++) begin
+    hits[i] = {9'h1f0, 9'(i + 1), 9'h033, 9'(i * 3 + 1)};
+    map4k(vmid, hits[i]);
+    probe(i + 1, vmid, hits[i], reads, latency);
+  end
+  walked = {9'h1f4, 9'h011, 9'h0c7, 9'h025};
+  neighbour = {walked[35:9], 9'h100};
+  map4k(vmid, walked);
+  map4k(vmid, neighbour);
+  model.track(6'(vmid), walked);
+  probe(0, vmid, neighbour, reads, latency);
+
+  latency_min = 200;
+  latency_max = 200;
+  rsp_ready_percent = '{0, 0, 0, 0};
+  read_watch_page = longint'(model.entry_table(vmid, walked, 3));
+  read_watch_edge = -1;
+  send(0, vmid, walked);
+  while (read_watch_edge < 0) tick();
+  for (int i = 0; i < 3; i++) map4k(vmid, hits[i], 1, 1, 40);
+  map4k(vmid, walked, 1, 1, 40);
+  model.refresh();
+  for (int i = 0; i < 3; i++) send(i + 1, vmid, hits[i]);
+  tick(3);
+  acked = commands_acked;
+  command(CMD_INV_VMID, vmid, 64'h0, 0);
+  tick(2500);
+  if (commands_acked != acked) fail("INV_VMID was acknowledged while responses of old translations were held at the ports");
+  rsp_ready_percent = '{100, 100, 100, 100};
+  wait_commands();
+  wait_quiet();
+  read_watch_page = -1;
+  latency_min = 20;
+  latency_max = 20;
+
+  for (int i = 0; i < 3; i++) begin
+    probe_expect(i + 1, vmid, hits[i], expect_ok(leaf_ppn(vmid, hits[i], 40), 0, 1, 1), reads);
+  end
+  probe_expect(0, vmid, walked, expect_ok(leaf_ppn(vmid, walked, 40), 0, 1, 1), reads);
+endtask
+
+// requests on one page from every port in every cycle while an INV_VMID of its VMID runs
+task automatic join_storm_case(int vmid);
+  logic [35:0] page;
+  int guard;
+  page = {9'h1f8, 9'h0aa, 9'h155, 9'h0f0};
+  map4k(vmid, page);
+  command(CMD_INV_VMID, vmid, 64'h0, 0);
+  guard = 0;
+  while (command_queue.size() != 0 || command_busy || u_cmd.presenting) begin
+    for (int p = 0; p < 4; p++) begin
+      if (request_queue[p].size() < 2) send(p, vmid, page);
+    end
+    tick();
+    guard++;
+    if (guard > 40000) begin
+      fail("INV_VMID was not acknowledged while one page of its VMID was requested in every cycle");
+      finish_run();
+    end
+  end
+  wait_quiet();
+endtask
+
+// Fills of one VMID in every set of bank 5 while INV_VMID of another VMID, with an entry in each
+// of those sets, sweeps them. A fill that lands between a set's sweep read and its write-back may
+// be lost, and no translation may be wrong.
+task automatic sweep_fill_race_case(int swept_vmid, int filled_vmid);
+  logic [35:0] swept [256];
+  logic [35:0] filled [256];
+  for (int s = 0; s < 256; s++) begin
+    swept[s] = {25'h0_3c00, 8'(s), 3'd5};
+    filled[s] = {25'h0_3d00, 8'(s), 3'd5};
+    map4k(swept_vmid, swept[s]);
+    map4k(filled_vmid, filled[s]);
+  end
+  for (int s = 0; s < 256; s++) send(s % 4, swept_vmid, swept[s]);
+  wait_quiet();
+  send(0, filled_vmid, filled[0]);
+  wait_quiet();
+
+  command(CMD_INV_VMID, swept_vmid, 64'h0, 0);
+  for (int s = 1; s < 256; s++) begin
+    send(s % 4, filled_vmid, filled[s]);
+    if (s % 4 == 3) tick();
+  end
+  wait_commands();
+  wait_quiet();
+  for (int s = 0; s < 256; s++) send_expect((s + 1) % 4, filled_vmid, filled[s], ACCESS_READ, expect_ok(leaf_ppn(filled_vmid, filled[s]), 0, 1, 1));
+  wait_quiet();
 endtask
 
 // every walker busy when CTRL changes, each walk acting on the CTRL it started with

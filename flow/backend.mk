@@ -1,4 +1,4 @@
-.PHONY: cts route finish skew vt-share banned-cells idle-power
+.PHONY: cts route eco finish skew vt-share banned-cells idle-power
 
 # clock tree, routing and the final views
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/7_placed.odb FORCE
@@ -13,14 +13,22 @@ $(FLOW_DIR)/10_routed.odb: $(FLOW_DIR)/route.hash
 	$(call stage,flow/route.tcl,10_routed)
 	@grep -h "^route:\|Violations left" $(FLOW_DIR)/logs/10_routed.log
 
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/10_routed.odb FORCE
-	$(call input_hash,$(FLOW_DIR)/10_routed.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py)
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/10_routed.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/10_routed.odb $(FLOW_COMMON) flow/eco.tcl)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/eco.hash
+	$(call stage,flow/eco.tcl,11_eco)
+	@grep -h "^eco:" $(FLOW_DIR)/logs/11_eco.log
+	@cat $(FLOW_DIR)/reports/eco_wns.rpt $(FLOW_DIR)/reports/eco_hold.rpt
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/11_eco.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/11_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call stage,flow/finish.tcl,final)
 	@cat $(FLOW_DIR)/reports/final_wns.rpt $(FLOW_DIR)/reports/final_tns.rpt $(FLOW_DIR)/reports/final_hold.rpt
 
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/10_routed.odb
+eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/final.odb
 
 # own measurements on the final layout, each failing when its figure misses
@@ -40,8 +48,16 @@ vt-share: $(FLOW_DIR)/final.odb
 banned-cells: $(FLOW_DIR)/final.odb
 	BAN_LIST=$(BAN_LIST) $(MEASURE) scripts/banned_cells.tcl
 
-# IDLE_ACTIVITY and WORKLOAD_ACTIVITY are the testbench's dumps of the final netlist,
-# ACTIVITY_SCOPE the instance of the block in them
-idle-power: $(FLOW_DIR)/final.odb
-	IDLE_ACTIVITY=$(IDLE_ACTIVITY) WORKLOAD_ACTIVITY=$(WORKLOAD_ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
-	  LAYOUT_SPEF=$(FLOW_DIR)/final.spef $(MEASURE) scripts/idle_power.tcl
+# idle against workload power, from the simulator's activity of both runs on the final netlist;
+# the prerequisites are the final views themselves, so the target never starts the layout flow
+POWER_DIR ?= build/power
+IDLE_ACTIVITY ?= $(POWER_DIR)/idle.saif
+WORKLOAD_ACTIVITY ?= $(POWER_DIR)/workload.saif
+ACTIVITY_SCOPE ?= $(POWER_TOP)/bench/dut
+
+idle-power: $(IDLE_ACTIVITY) $(WORKLOAD_ACTIVITY) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
+	@mkdir -p $(POWER_DIR)
+	@IDLE_ACTIVITY=$(IDLE_ACTIVITY) WORKLOAD_ACTIVITY=$(WORKLOAD_ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	  LAYOUT_SPEF=$(FLOW_DIR)/final.spef $(MEASURE) scripts/idle_power.tcl > $(POWER_DIR)/idle_power.rpt 2>&1; \
+	  status=$$?; grep -E '^(idle:|workload:|pass |FAIL )' $(POWER_DIR)/idle_power.rpt; \
+	  [ $$status -eq 0 ] || { grep -q '^FAIL ' $(POWER_DIR)/idle_power.rpt || tail -n 3 $(POWER_DIR)/idle_power.rpt; exit 1; }

@@ -137,6 +137,73 @@ foreach round {1 2 3} {
 }
 puts "cts: $index SRAM clock pins hung on the register tree"
 
+# Small gated nets get no tree of their own, so their flops come at the gate's place in the parent
+# tree plus its delay, up to 25 ps from the mean. A leaf driver that comes early gets a clock buffer
+# in front of it, and one that comes late moves up one level. Moves stay few, because each adds load
+# to the parent net, and a tighter late limit moved 400 leaves and slowed the whole tree.
+proc leaf_drivers {} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+    if {[string match ICG* $cell] || $cell in $::macro_masters} continue
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $drivers [get_full_name $net]]} continue
+    dict set drivers [get_full_name $net] $pin
+  }
+  return $drivers
+}
+
+proc input_iterm {inst} {
+  set master [[$inst getMaster] getName]
+  $inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]
+}
+
+set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set late_limit 20.0
+set early_limit 12.0
+set balanced 0
+foreach round {1 2} {
+  set target [mean_clock_arrival clk ss]
+  set moved 0
+  set delayed 0
+  dict for {net_name sink} [leaf_drivers] {
+    set offset [expr {[rising_arrival $sink] - $target}]
+    set driver [[$block findNet [plain $net_name]] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    if {[string match sram_clock_buffer_* [$inst getName]]} continue
+    set input [input_iterm $inst]
+    set feed [$input getNet]
+    if {$offset > $late_limit} {
+      set parent [[$feed getFirstOutput] getInst]
+      if {![string match BUF* [[$parent getMaster] getName]]} continue
+      $input disconnect
+      $input connect [[$parent findITerm A] getNet]
+      incr moved
+    } elseif {$offset < -$early_limit} {
+      lassign [pin_centre $input] x y
+      set buffer [odb::dbInst_create $block $balance_buffer clkbuf_balance_$balanced]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_balance_$balanced]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      incr balanced
+      incr delayed
+    }
+  }
+  puts "cts: balance round $round moved $moved leaf drivers up and delayed $delayed"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$moved && !$delayed} break
+}
+
 # port budgets follow the finished tree
 estimate_parasitics -placement
 read_constraints

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-read_db $::env(FLOW_DIR)/10_routed.odb
+read_db $::env(FLOW_DIR)/11_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set report_dir $::env(FLOW_DIR)/reports

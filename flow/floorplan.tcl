@@ -48,17 +48,29 @@ lassign [master_size fakeram_256x64] sram_width sram_height
 lassign [master_size fakeram7_128x64] cache_width cache_height
 lassign [master_size fakeram7_64x28] base_width base_height
 set bank_width [expr {2 * $sram_width + $channel}]
-set bank_height [expr {2 * $sram_height}]
+# stacked SRAMs stand a gap apart: abutted, a wire on the upper one's lowest M4 pin (48 nm above
+# its edge) comes too close to the lower one's M4 obstruction, which ends at that edge
+set sram_pitch [expr {$sram_height + $macro_stack_gap}]
+set cache_pitch [expr {$cache_height + $macro_stack_gap}]
+set bank_height [expr {2 * $sram_pitch}]
 set wing_width [expr {2 * $bank_width}]
-set wing_height [expr {2 * $bank_height}]
+set wing_height [expr {2 * $bank_height - $macro_stack_gap}]
 set least_height [expr {$wing_height + 2 * $strip_min}]
 set least_width [expr {2 * $wing_width + 2 * $cache_width + $channel + 2 * (15.0 + $macro_halo)}]
 
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {max(sqrt($core_area / $aspect), $least_height, $least_width / $aspect)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+# The outline is frozen at the size that 62% gave the frozen RTL. The netlist's own starting
+# utilization is still worked out and must stay near the target, and the macros must fit.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set starting [expr {($cell_area + $scan_area + $repair_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($starting - $utilization) > $utilization_tolerance} {
+  error [format "floorplan: starting utilization %.3f is more than %.2f from %.2f in the frozen outline" $starting $utilization_tolerance $utilization]
+}
+if {$core_height < $least_height || $core_width < $least_width} {
+  error "floorplan: the macros need $least_width x $least_height um, more than the frozen core"
+}
 
 set size_report [open $::env(FLOW_DIR)/core_size.txt w]
 foreach {label value} [list \
@@ -70,7 +82,7 @@ foreach {label value} [list \
     "core area at target um2" $core_area \
     "core width um" $core_width \
     "core height um" $core_height \
-    "starting utilization" [expr {($cell_area + $scan_area + $repair_area + $macro_area) / ($core_width * $core_height)}]] {
+    "starting utilization" $starting] {
   puts $size_report [format "%-28s %12.3f" $label $value]
   puts [format "core size: %-28s %12.3f" $label $value]
 }
@@ -103,7 +115,7 @@ set wing_y0 [snap [expr {$core_y0 + ($core_height - $wing_height) / 2}] $row_hei
 set spine_x0 [expr {$core_x0 + $wing_width}]
 set spine_x1 [expr {$core_x1 - $wing_width}]
 set cache_x0 [snap [expr {($spine_x0 + $spine_x1 - 2 * $cache_width - $channel) / 2}] $site_width]
-set cache_top [expr {$wing_y0 + 4 * $cache_height}]
+set cache_top [expr {$wing_y0 + 4 * $cache_pitch}]
 set placed {}
 
 foreach inst [$block getInsts] {
@@ -116,7 +128,7 @@ foreach inst [$block getInsts] {
       set way [scope_index $name g_way]
       set wing_x0 [expr {$bank < 4 ? $core_x0 : $core_x1 - $wing_width}]
       set x [expr {$wing_x0 + ($bank % 2) * $bank_width + ($way % 2) * ($sram_width + $channel)}]
-      set y [expr {$wing_y0 + (1 - ($bank % 4) / 2) * $bank_height + ($way / 2) * $sram_height}]
+      set y [expr {$wing_y0 + (1 - ($bank % 4) / 2) * $bank_height + ($way / 2) * $sram_pitch}]
       place_sram $inst $x $y [expr {$way % 2 ? "R0" : "MY"}]
     }
     fakeram7_128x64 {
@@ -124,7 +136,7 @@ foreach inst [$block getInsts] {
       set bank [scope_index $name g_bank]
       set way [scope_index $name g_way]
       set x [expr {$cache_x0 + ($way % 2) * ($cache_width + $channel)}]
-      set y [expr {$wing_y0 + (2 * $bank + $way / 2) * $cache_height}]
+      set y [expr {$wing_y0 + (2 * $bank + $way / 2) * $cache_pitch}]
       place_sram $inst $x $y [expr {$way % 2 ? "R0" : "MY"}]
     }
     fakeram7_64x28 {

@@ -60,6 +60,9 @@ proc output_net {inst} {
   return $net
 }
 
+# the chain list gives each flop's place from scan_in, for the shift simulation
+file mkdir $::env(FLOW_DIR)/reports
+set chain_list [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -69,7 +72,10 @@ foreach chain $chains {
     set previous [odb::dbNet_create $block "scan_in_$index"]
     $scan_in connect $previous
   }
+  set position 0
   foreach inst $chain {
+    puts $chain_list "$index $position [plain [$inst getName]]"
+    incr position
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
@@ -91,6 +97,7 @@ foreach chain $chains {
   puts "scan: chain $index has [llength $chain] flops"
   incr index
 }
+close $chain_list
 
 flow_hook scan_stitch
 save_stage 6_stitch

@@ -9,6 +9,9 @@ set clock_gate_pattern ICGx*
 
 # floorplan
 set utilization 0.62
+set utilization_tolerance 0.02
+set frozen_core_width 306.990
+set frozen_core_height 204.660
 set aspect 1.5
 set repair_growth 0.10
 set die_margin_x 3.24
@@ -16,6 +19,7 @@ set die_margin_y 2.16
 set strip_min 16.0
 set channel 19.0
 set macro_halo 2.0
+set macro_stack_gap 0.54
 set row_min_width 14.0
 set tap_distance 25
 

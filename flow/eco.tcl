@@ -1,0 +1,90 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $::env(FLOW_DIR)/10_routed.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners, as the final views read them
+proc load_extracted {} {
+  set spef $::env(FLOW_DIR)/eco.spef
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+load_extracted
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $report_dir/eco_start_wns.rpt
+report_worst_slack -min > $report_dir/eco_start_hold.rpt
+unset_case_analysis [get_ports scan_en]
+
+# pins and places of each signal net, to find the nets the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  lsort $pins
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+
+# the tree stays as built
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match sram_clock_buffer_* $name]
+      || [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch $tree_cells
+
+# slew and load, then hold with a small margin, on the extracted wires
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 3
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+check_placement
+
+# the touched nets are routed again from fresh guides
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets changed by the repair"
+global_route -end_incremental -allow_congestion
+unset_dont_touch $tree_cells
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# functional mode on the new wires
+load_extracted
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $report_dir/eco_wns.rpt
+report_worst_slack -min > $report_dir/eco_hold.rpt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+
+flow_hook eco
+save_stage 11_eco

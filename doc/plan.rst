@@ -102,7 +102,7 @@ Edges are counted from the clock edge at which the request port accepts the requ
 
 ``rspP_valid`` is therefore high in the cycle after edge 6, which is the latency given in Grosseto-TLB interface. The seventh cycle allowed by the specification is not used, and it is the one spare stage if the crossbar travel of edges 1 to 2 or the return of edges 4 to 5 does not close in one cycle (see Sizes and margins).
 
-The crossbar grants a lookup to port p only when port p holds fewer than 7 response credits, bank b holds a free miss credit and no walk response is owed the port's last slot (see Fill path and slot arbitration), so a granted lookup never stalls in the bank. Each bank grants round robin over the ports whose head request maps to it. A request port offers only its oldest request, so hits on one port leave in acceptance order.
+The crossbar grants a lookup to port p only when the port's response credits allow it (see Walk responses and response credits) and bank b holds a free miss credit, so a granted lookup never stalls in the bank. Each bank grants round robin over the ports whose head request maps to it. A request port offers only its oldest request, so hits on one port leave in acceptance order.
 
 The entry is 64 bits: valid (1), VMID (6), tag VPN[35:11] (25), size (2), PPN (28) and permissions (2). The bank is selected by VPN[2:0] and the set by VPN[10:3], so the tag starts at bit 11. The compare stage takes the lowest-numbered way whose valid, VMID and tag match, selected by a one-hot priority mux, never by an AND-OR of every matching way. It also checks the access type against the permissions and forms the status. A lookup that hits gives back its miss credit at edge 4, and a lookup that misses gives back its response credit at edge 4. A miss carries the way that its fill will use: the first way that was invalid when the set was read, else the bank's round-robin way.
 
@@ -111,36 +111,109 @@ Miss and walk path
 
 Miss queues. A miss enters its bank's six-entry queue in the cycle after the compare. ``tlb_miss_arb`` picks one bank a cycle round robin and offers its oldest miss on the miss channel. A bank's miss credit returns when the merge takes its miss.
 
-Merge. The miss channel's payload is registered at the centroid of the walker array. In one cycle the merge compares its VMID and VPN with every walker that is active, not stale and not ended in a fault, and then either joins the matching walker or allocates the lowest-numbered free walker below the configured walker limit. Either way one PRT entry is written. Walker and PRT registers are written at the end of the merge cycle, so the next miss sees them without a bypass. The merge stalls when the PRT is full, when no walker may be allocated, or in the cycle after a command's acceptance while stale bits are being set.
+Merge. The miss channel enters a skid register, so ``miss_ready`` comes from a register, and then the merge register at the centroid of the walker array. Beside each group of eight walkers a copy of the VMID, VPN and fill way is loaded in the same cycle, which keeps the broadcast to one group's load. In one cycle the merge compares the miss with every walker that is active, not stale and not ended in a fault, and then either joins the matching walker or allocates the lowest-numbered free walker below the configured walker limit. The lowest free walker is found within each group of eight and then across the groups, from registers only, and the limit is applied from a register of allowed walkers loaded from the configuration. Walker registers are written at the end of the merge cycle, so the next miss sees them without a bypass. The merge stalls when the PRT has no space, or when the miss matches no walker and none may be allocated (no free walker below the limit, or the walk engine's setup queue full). A join is taken in the mark cycle of a command like in any other, because the walker it joins answers the joined request before the acknowledge.
 
 A walker whose work is done is freed at the end of a cycle in which the merge does not match it. A match in that cycle is a join, and the walker stays to answer it. The decision uses only the walker's own match line, so it adds no path through the merge's select logic.
 
-PRT. Every walker holds at least the entry of the request that allocated it, and the second half of the table serves joins. Entries are answered one a cycle, lowest entry first, by a search over the walker index. A full table stalls the merge, which costs throughput but cannot deadlock because walks finish without the merge.
+PRT. Every walker holds at least the entry of the request that allocated it, and the second half of the table serves joins. The merge result is held for one cycle in the PRT's insert register (the PRT load cycle) and written into the lowest free entry in the next cycle, so the merge compare does not fan out to every entry. One entry stays reserved for the held insert, so the merge sees space when a free entry remains besides the one that the held insert will take. A full table stalls the merge, which costs throughput but cannot deadlock because walks finish without the merge. Entries are answered as described under Walk responses and response credits.
 
 Walker. A walker holds VMID, VPN, level, table PPN (the leaf PPN at the end), size, permissions, status, a stale bit, a fault bit, the fill way taken from the allocating miss, the count of unanswered PRT entries and its phase. It is allocated by the merge, and it is freed when its fill has been granted a slot or dropped and every PRT entry naming it has been answered. Until then a miss on its page may join it, unless it is stale or its walk has ended in a fault. A fill counts as written when its slot is granted, because every later lookup of that set is granted after it and reads the new entry.
 
-Walk engine. The engine has a start pipe and a return pipe. The start pipe takes one walker a cycle: it reads the VMID table (base and attributes together), then probes the walk cache from the deepest level, level 3 first, then level 2 and level 1, and stops at the first hit. A VMID that is not valid, or a three-level VMID with VPN[35:27] not zero, ends the walk at once with a translation fault. The walker then waits for the AXI master with the address of its next entry. The return pipe takes every R beat in the cycle after it is registered at the pin, selects the 64-bit half by address bit 3, decodes the entry and writes the walker's next state: another read, a leaf or a fault. ``axi_rready`` is high whenever the ports are open, so the return pipe never stalls. The two pipes never hold the same walker.
+Walk engine. The engine has a start pipe and a return pipe. An allocation pushes the walker into a four-entry setup queue. The start pipe takes one walker a cycle from the queue: in its first stage it reads the VMID table (base and attributes together) and probes the walk cache for the level-3 pointer, and in its second stage it decides. A miss at level 3 or 2 re-enters the first stage with the next probe ahead of the queue, so probes run level 3, then level 2, then level 1 (levels 3 and 2 only, for a three-level VMID), and stop at the first hit. A VMID that is not valid, or a three-level VMID with VPN[35:27] not zero, ends the walk at once with a translation fault. The setup register then writes the walker's level, table PPN and AXI attributes, and the walker waits for the AXI master with the address of its next entry.
 
-Walk cache. Each bank is four 128x64 SRAMs. An entry holds valid, VMID, level, tag and the next table's PPN. The bank and set come from the low bits of the level's own tag (VPN[35:9] for a level 3 pointer, VPN[35:18] for level 2, VPN[35:27] for level 1), so every level uses both banks. Probes, fills and sweep steps share each bank's single port. While a sweep runs it takes every other cycle, as in the TLB banks. A fill is written in the cycle after the decode that produced it, ahead of probes, and is checked for staleness when it is written, like a bank fill at its grant. Probes wait a cycle instead. When the walk cache is turned off by configuration, nothing is probed or filled.
+The return pipe takes every R beat. ``axi_rready`` is high whenever the ports are open, so it never stalls. The walker's fields are selected through a group select, within its group of eight in one cycle and across the groups in the next, because a select over every walker fans the beat ID out to the whole array. The walker waits throughout, so its fields hold. The two pipes never hold the same walker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Return pipe register
+   * - 0
+     - R beat at the south pins (valid, ID, response, data), at the R handshake
+   * - 1
+     - Entry register (walker, response, both 64-bit halves, flags and PPN only) and the walker's fields selected within its group
+   * - 2
+     - Step register (end, status, PPN, size, permissions): fields selected across the groups, the half chosen by the level's low index bit (address bit 3), the entry decoded. Walk-cache fill register.
+   * - 3
+     - Walker state (another read, a leaf or a fault), and the walk-cache fill written to its SRAM
+
+Walk cache. Each bank is four 128x64 SRAMs. An entry holds valid, VMID, level, tag and the next table's PPN. The bank is the lowest bit of the level's own tag (VPN[35:9] for a level-3 pointer, VPN[35:18] for level 2, VPN[35:27] for level 1) and the set the next seven bits, with the VMID XORed into the low six, so every level uses both banks. A fill writes the way named by a round-robin counter of its bank. Probes, fills and sweep steps share each bank's single port. A sweep reads, compares and clears one set in three cycles, 384 cycles for both banks together, and holds both ports throughout. A fill is written in the cycle after the decode that produced it and takes precedence over a probe of the same bank. Such a probe, and any probe during a sweep or the clear after reset, is answered as a miss, and the walk goes on to the next level or to the table. The fill register is loaded only for a walker that is not stale and only outside a command's window (from acceptance to the end of the sweeps), and it is dropped if the window is open when it would be written, so no pointer read before a command is written behind its sweep. When the walk cache is turned off by configuration, nothing is probed or filled.
 
 VMID table. Base and attributes are read together by the start pipe and written by REBIND in the cycle after acceptance. The write wins over a read in the same cycle, and the read is repeated in the next cycle.
 
-AXI master. Walkers waiting to read are served round robin, one AR a cycle. ``axi_arvalid`` and the AR fields come from registers at the south pins, and the next request is loaded in the handshake cycle. ``axi_arvalid`` is forced low by the internal reset, so it falls in the first cycle of that reset. R beats are matched to walkers by ``axi_rid`` and may return in any order, because each walker has at most one read outstanding.
+AXI master. Walkers waiting to read are served round robin. The read address passes four registers: the pick (walker index and one-hot grant), the group select within the walker's group of eight, the address register with the selection across the groups, and the pin register, which only copies it, because the select and the wire to the south edge do not fit in one cycle. The pin register is on the ungated clock and loads only while ``axi_arvalid`` is low, so ``axi_arready`` only clears it and one AR leaves at most every two cycles. ``axi_arvalid`` is forced low by the internal reset, so it falls in the first cycle of that reset. R beats are matched to walkers by ``axi_rid`` and may return in any order, because each walker has at most one read outstanding.
 
 Fill path and slot arbitration
 ------------------------------
 
-A walk that ends with a valid leaf raises a fill with the PPN of its own 4 KB page, the size, the permissions and the fill way. The fill waits for a slot in its bank and is dropped at the grant if its walker is stale in that cycle. In parallel the walker's PRT entries are answered, each with its own permission check, on the walk response channel.
+A walk that ends with a valid leaf raises a fill request with the PPN of its own 4 KB page, the size, the permissions and the fill way. Fill requests pass three registers on their way to the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Content
+   * - Fill pick
+     - One-hot grant of the lowest walker with a fill request
+   * - Fill group select
+     - The walker's fill fields selected within its group of eight
+   * - Fill holding register (``fill_held``)
+     - Fields selected across the groups, the owning walker and its own copy of the walker's stale bit
+
+Each register loads when the one after it is empty or gives up its fill. The holding register claims the slot of bank ``fill_vpn[2:0]`` from the register alone, so the stale check stays off the lookup arbitration and the payload select. The fill is written when ``fill_valid`` is high and the bank has no sweep slot in that cycle. ``fill_valid`` is low while the stale copy is set and in the mark cycle of a command. A stale fill is dropped in the cycle it is seen, and its slot stays idle. The stale copy is loaded with the walker's stale bit and set by every mark in its scope, and the holding register is not loaded in the mark cycle, so the copy has taken the mark before the next grant. A fill counts as written when it is granted, and its walker's fill state is then cleared.
 
 Each bank slot goes to one operation a cycle, in this priority:
 
-1. a sweep step, in every other cycle while a sweep runs, so a sweep of 256 sets (a read and a write-back each) ends within 1,024 cycles whatever the traffic
-2. a fill
-3. a lookup, round robin over the ports, under the credit rules of the hit pipeline
+1. the initial sweep after a core reset, which only writes, one set a cycle in every bank, while the ports are closed
+2. a sweep write-back
+3. a sweep read
+4. a fill
+5. a lookup, round robin over the ports, under the credit rules
 
-Fills and sweep steps go down the same pipeline as lookups, so the order of their grants is the order in which they reach the SRAMs. A sweep step either reads a set or, in a later sweep slot once that set's compare result is registered, clears the ways that held entries in scope. A fill granted between the two may be removed by the clearing write, as the interface allows. The initial sweep after a core reset only writes, one set a cycle in every bank, while the ports are closed.
+A sweep keeps one read a bank in flight. The read is granted, its compare result is registered four cycles later, and the write-back that clears the ways in scope, if any, is granted in the next cycle, before the next read. A set thus takes five cycles, or six with a write-back, and a sweep of 256 sets ends within about 1,540 cycles whatever the traffic, while lookups keep the other slots. The sweep's slots are registered a cycle ahead, to keep them off the arbitration path. Fills and sweep steps go down the same pipeline as lookups, so the order of their grants is the order in which they reach the SRAMs. A fill granted between the read and the write-back of its set may be removed by the write-back, as the interface allows.
 
-Walk responses enter the response queue of their port beside the hit stream. The queue has two write ports for that reason. ``tlb_walk`` raises ``wrsp_valid`` for port p only when its registered ``wrsp_want[p]`` and the queue's ``wrsp_space[p]`` are both high, and the queue must then take it. ``wrsp_space[p]`` comes from registered state and is high when fewer than 8 slots are reserved, counting both held credits and queued walk responses. When 7 slots are reserved and a walk response waits, no lookup is granted to that port in that cycle, so the walk response gets the last slot.
+Walk responses and response credits
+-----------------------------------
+
+A walker with requests to answer is served by ``tlb_walk_rsp``, lowest walker first. In a load cycle the PRT registers which of its entries belong to that walker, and the walker's result is selected within its group. The search then stays on the walker and takes one entry a cycle, lowest entry first, until its entries run out. An entry written during the search is seen a cycle late, so the search can end early, and the walker's count keeps it up for another search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Content
+   * - Search load
+     - Walker chosen. PRT match registers loaded for it, walk result selected within its group.
+   * - Search
+     - One PRT entry found a cycle. A take moves it to the hold register and frees the entry.
+   * - Answered
+     - The walker's join count drops one cycle after the take, which delays only its release.
+   * - Hold
+     - Port, requester ID, type and the walk result, with the permission check by access type after it
+   * - Send
+     - One-hot ``wrsp_want`` by port, with the response fields and the stale bit of the walker
+   * - Response queue
+     - The walk response written into its port's queue
+
+The four ports use one send register. ``wrsp_valid`` is high when ``wrsp_want[p]`` and ``wrsp_space[p]`` are both high, and the queue must then take the response. A walk response to a port that has no space therefore holds back walk responses to every other port until that port takes a response. Commands count the hold and send registers of a stale walker as part of that walker, so the acknowledge waits for them.
+
+Each response port keeps two counters and registers three flags from their next values, so the crossbar and the walk response path see the counts of the last edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Counts
+   * - held
+     - Lookups granted to the port and not yet dequeued, less those that missed (a miss returns its credit at the compare)
+   * - reserved
+     - held, plus the walk responses in the queue
+
+A lookup may be granted to port p when held is below 7 and reserved below 8, and reserved is below 7 or no walk response wants port p. A walk response may be written when reserved is below 8. So when 7 slots are reserved and a walk response waits, the last slot goes to the walk response, and the queue of 8 entries never overflows.
 
 Command ordering
 ----------------
@@ -158,16 +231,16 @@ The guarantees are given in Grosseto-TLB interface (Commands). ``tlb_cmd`` meets
      - ``cmd_ready`` falls and stays low until the acknowledge handshake.
      - At once
    * - Mark
-     - Every active walker in scope is marked stale. REBIND writes the VMID table. The stale-from-allocation window opens, so the merge marks every walker it allocates in scope.
+     - Every active walker in scope is marked stale, and so is the fill holding register's stale copy when its fill is in scope. No fill is offered or loaded into the holding register in this cycle. REBIND writes the VMID table. The stale-from-allocation window is open from this cycle, so the merge marks every walker it allocates in scope, and no walk-cache pointer of any VMID is filled.
      - One cycle
    * - Sweep
      - ``sweep_start`` goes to the banks and the walk cache, which sweep every set through their own slots.
      - ``sweep_done`` from both. The stale-from-allocation window closes.
    * - Free
      - Stale walkers answer their joined requests and are freed.
-     - No stale walker is allocated
+     - No stale walker is allocated and no answer of a stale walker waits in the hold or send register
    * - Drain
-     - ``drain_start`` goes to ``u_lookup``, which waits for the hit pipeline to settle, marks each port's enqueue count and waits for its dequeue count to reach it.
+     - ``drain_start`` goes to ``u_lookup``, which waits five cycles until every lookup granted before it has reached its response queue, then counts the responses queued in each port and waits for them to leave.
      - ``drain_done``
    * - Acknowledge
      - ``cmd_ack_valid`` rises in the cycle after ``drain_done`` with the command's tag.
@@ -175,7 +248,7 @@ The guarantees are given in Grosseto-TLB interface (Commands). ``tlb_cmd`` meets
 
 Scope is the command's VMID for INV_VMID, INV_VA and REBIND, and every walker for INV_ALL. INV_VA marks every walker of its VMID, because the page size is not known before the walk ends. Bank sweeps compare VMID and tag at the entry's own size, so a splintered 2 MB or 1 GB page is removed from every bank and set that holds a piece of it.
 
-Checking staleness only at the fill's grant is enough. The stale bits are registered at the end of the mark cycle, and the first sweep slot is granted after that. A fill granted earlier reaches its SRAM before the sweep reads the set and is removed by the sweep. A fill granted later sees the stale bit. The walk cache follows the same rule at its fill write.
+Checking staleness only at the fill's grant is enough. The stale bits of the walkers and of the fill holding register are registered at the end of the mark cycle, no fill is granted in the mark cycle, and the first sweep slot is granted after that. A fill granted earlier reaches its SRAM before the sweep reads the set and is removed by the sweep. A fill granted later sees the stale bit. The walk cache takes no fill from the mark cycle until its sweep has ended.
 
 Back-pressure on ``cmd_ack_ready`` holds only the acknowledge and the next command. The stale-from-allocation window has closed by then, so walks in the command's VMID join and fill normally.
 
@@ -196,10 +269,10 @@ The top ``grosseto_tlb`` holds two halves and the periphery. ``u_lookup`` (``tlb
      - ``miss_valid`` and ``miss_ready`` handshake. Carries VMID, VPN, requester ID, type, port and fill way.
    * - Fill
      - walk to lookup
-     - ``fill_ready`` is the grant of a slot in bank ``fill_vpn[2:0]`` in that cycle. ``fill_valid`` is driven only for a walker that is not stale in that cycle, and falls on the grant.
+     - ``fill_held`` claims the slot of bank ``fill_vpn[2:0]``. ``fill_ready`` is high when that bank has no sweep slot, and the fill is written when ``fill_valid`` and ``fill_ready`` are both high. ``fill_valid`` is low for a stale fill and in the mark cycle.
    * - Walk response
      - walk to lookup
-     - ``wrsp_want`` is registered in ``u_walk`` and ``wrsp_space`` comes from registered state in ``u_lookup``. A valid walk response is always taken.
+     - ``wrsp_want`` is registered in ``u_walk`` and ``wrsp_space`` is registered in ``u_lookup``. ``wrsp_valid`` is their AND for the wanted port, and a valid walk response is always taken. The crossbar also reads ``wrsp_want`` for the credit rule.
    * - Sweep
      - walk to lookup
      - ``sweep_start`` pulse with operation, VMID and VPN. ``sweep_done`` pulses after the last write-back of the last set.
@@ -227,7 +300,7 @@ Miss queue. A miss credit is taken at the grant (edge 1), and a hit hands it bac
 
 PRT. One entry for each walker's allocating request and as many again for joins. In the sustained workload about 48 walks are in flight, and the table stalls the merge only when the average walk has more than one join, which is a merge storm.
 
-Walk occupancy. The specification's goal is the miss interval times the number of walkers, at most 432 cycles. While every walker is busy, this product is the time that one walk holds a walker, so it does not depend on ``WALKERS``. At 48 walkers it is a miss every 9 cycles. The memory round trip is 400 cycles (AR handshake to R handshake), so the walk's own cycles must stay within 32. A walk that finds its level 3 pointer in the walk cache and reads one entry is planned as follows.
+Walk occupancy. The specification's goal is the miss interval times the number of walkers, at most 432 cycles. While every walker is busy, this product is the time that one walk holds a walker, so it does not depend on ``WALKERS``. At 48 walkers it is a miss every 9 cycles. The memory round trip is 400 cycles (AR handshake to R handshake), so the walk's own cycles must stay within 32. A walk that finds its level-3 pointer in the walk cache and reads one entry holds its walker as follows, counted from the registers of the start pipe, the AXI master, the return pipe and the fill and response paths when the walk runs alone.
 
 .. list-table::
    :header-rows: 1
@@ -237,26 +310,20 @@ Walk occupancy. The specification's goal is the miss interval times the number o
      - Cycles
    * - Merge compare and allocation
      - 1
-   * - VMID table read, registered
-     - 2
-   * - Level 3 walk-cache probe, registered
-     - 2
-   * - AXI arbitration and AR register at the pin
-     - 2
-   * - Memory round trip
+   * - VMID table read and level-3 probe, decision, setup register
+     - 4
+   * - Read pick, group select, address register, AR at the pin up to its handshake
+     - 5
+   * - Memory round trip (AR handshake to R handshake)
      - 400
-   * - Decode of the R beat in the return pipe
-     - 1
-   * - Fill request and slot grant, with the PRT search for the allocating request
-     - 1
-   * - Walk response register
-     - 1
-   * - Free
-     - 1
-   * - Total
-     - 411
+   * - R beat register, entry register, step register
+     - 3
+   * - Fill pick, fill group select and holding register with its grant, alongside the response search load, take and join count
+     - 5
+   * - Total, from the merge cycle to the first cycle in which the walker can be allocated again
+     - 418
 
-The walk's own cycles are 11, which leaves 21 cycles for waiting at the start pipe, the AXI arbiter and the fill slot, and for answering joins one a cycle. The miss_stream run measures the product.
+The walk's own cycles are 18, which leaves 14 cycles for waiting at the start pipe, the AXI arbiter and the fill slot, and for answering joins one a cycle. The walk response is written into its response queue in the walker's last cycle, and ``rspP_valid`` rises in the next. The miss_stream run measures the product (``walk_occupancy_cycles``, 415.3 with every walker busy).
 
 Hit latency. Six register stages from acceptance to the response port, as in the table under Hit pipeline, against the specification's 7. If the spare stage is used, the response loop grows to 8 cycles, and the response queue must then grow to 9 entries with 8 credits to keep one lookup a cycle.
 
@@ -295,7 +362,22 @@ Reset lengths. Each minimum is chosen so that every effect of the reset has fini
 Floorplan
 ---------
 
-The core is a 3:2 rectangle, wide along the north and south edges. It is sized from the first synthesis at 62% utilization counting macros, and it is fixed from then on. The first estimate is about 60,000 um2, near 300 x 200 um. The measured outline and utilization are given in the implementation record of that run.
+The core is a 3:2 rectangle, wide along the north and south edges. It was sized from the synthesis of the frozen RTL at 62% utilization, counting the macros, the scan flops that replace the plain ones and 10% of cell area for repair, and it is fixed from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen outline
+     - Value
+   * - Core
+     - 306.99 x 204.66 um (62,829 um2), origin at (3.24, 2.16)
+   * - Die
+     - 313.47 x 208.98 um (65,509 um2)
+   * - Starting utilization
+     - 61.9%, from 10,795 um2 of synthesized cells, 1,521 um2 of scan growth, 1,080 um2 of repair growth and 25,510 um2 of macros
+
+The floorplan stage takes this outline as given. It still works out the netlist's starting utilization and stops when that is more than 2 points from 62%, or when the macros no longer fit.
 
 ::
 
@@ -325,21 +407,24 @@ The core is a 3:2 rectangle, wide along the north and south edges. It is sized f
    * - Bank channel
      - 19
      - Rows of at least 15 um remain after a 2 um halo on each side, because shorter rows beside a macro get no taps.
+   * - Stacking gap
+     - 0.54
+     - Two rows between stacked macros. Abutted, a wire on the upper macro's lowest M4 pin, 48 nm above its edge, comes too close to the lower macro's M4 obstruction.
    * - Bank
-     - 52.4 x 84
-     - Two facing pairs stacked: 16.72 + 19 + 16.72 wide, 2 x 42 high
+     - 52.4 x 84.5
+     - Two facing pairs stacked: 16.72 + 19 + 16.72 wide, 2 x 42 high plus a gap
    * - Wing
-     - 105 x 168
-     - Two columns of two banks
+     - 105 x 169.6
+     - Two columns of two banks, four macros and three gaps high
    * - Spine
      - about 88
      - 300 less two wings and their halos
    * - Port strip and south strip
      - 16 each
      - 200 less the wing height, split between north and south
-   * - Outline (estimate)
-     - 300 x 200
-     - 37,200 um2 at 62% of 60,000 um2. The macros take 25,500 um2, which leaves about 11,700 um2 for standard cells
+   * - Outline
+     - 306.99 x 204.66
+     - Frozen, as above. The macros take 25,510 um2, which leaves about 13,400 um2 for standard cells at 62%
 
 In each facing pair the left macro is mirrored (MY) and the right one is R0, so all four macros of a bank have their pins on the channel, which holds the bank input register, the compare logic and the compare register. The walk-cache macros stand as four facing pairs at the foot of the spine, with the two VMID macros above them and the walk engine beside them, close to the AXI registers. The walkers form a compact array in the middle of the spine with the merge register at its centroid, which keeps the one-cycle broadcast and its compare trees short. The miss queues sit at the top of the spine, between the banks' channels and the merge.
 
@@ -361,19 +446,19 @@ Root clock gates stand together in a small fence at the clock root, just below t
      - Enable
    * - One per bank (8)
      - Bank logic and its four SRAMs
-     - A slot granted to the bank, or a sweep in progress
+     - A slot granted to the bank, or an operation still in the bank's input, access or result registers
    * - One per group of 8 walkers (7 at 56)
      - Those walkers
-     - Any walker of the group active, or the group holding the lowest free walker when the merge input's registered valid is high
+     - Any walker of the group active, or the merge register valid (every group opens, since any of them may hold the walker that is allocated)
    * - Walk cache
      - Walk-cache logic and its eight SRAMs
-     - A probe, fill or sweep pending
+     - A walk in the setup queue or start pipe, a fill register loaded, a probe read, the clear after reset, or a sweep
    * - Miss path
      - Merge and PRT
-     - A miss offered or a PRT entry pending
+     - A miss offered, the skid or merge register valid, or a PRT entry or held insert pending
    * - AXI and response
      - Walk engine, VMID table, AXI master and walk responses
-     - Any walker active, an R beat, or a REBIND write
+     - Any walker active, the merge register valid, any register of the walk engine, AXI master or walk response path valid, a fill register loaded, the VMID table's clear, or a REBIND write
 
 A walker group's gate opens one cycle ahead of the allocation, from the registered valid of the merge input, because an enable computed from the merge result would be timed against the early clock at the root (see R6 in Grosseto-TLB design review). Every root gate enable starts at a register for the same reason. Synthesis adds fine gates on register enables inside every branch.
 
@@ -451,6 +536,11 @@ Setup is closed at SS, 0.63 V and 100 C with 5% derates on cells and nets, the S
      - From a register to a gate timed against the clock at the root, about 270 ps earlier than at the sinks.
 
 Synthesis maps to LVT and RVT cells and uses no SLVT. Timing repair may bring SLVT cells onto the watched paths, and the specification caps them at 28% of cells. The share is reported at placement and at sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 65b2ef4, which holds the last change to ``rtl/`` and ``design.json`` (``WALKERS`` = 56, 74,142 synthesized cells, 20,870 registers). The outline in the floorplan section was fixed from that netlist. Any later change to the RTL needs a reason from a sign-off or flow report, a review item or a failing test, and the commit that makes it names that reason and adds a row to the design review table.
 
 ECO for the late kit update
 ---------------------------

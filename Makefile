@@ -8,13 +8,14 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
 export PLATFORM_DIR THREADS FLOW_DIR
 
-.PHONY: all synth floorplan pdn scan global_place stitch place early check-floorplan picture clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place early check-floorplan picture picture-final clean-flow FORCE
 
 all: place
 
 include tools/flow.mk
--include tools/sim.mk
--include flow/backend.mk
+include tools/sim.mk
+include flow/backend.mk
+include tools/eq.mk
 
 # a stage reruns when the hash of its inputs changes, not their dates
 define input_hash
@@ -87,9 +88,13 @@ early: $(FLOW_DIR)/7_placed.odb
 check-floorplan: $(FLOW_DIR)/7_placed.odb
 	LAYOUT_DEF=$(FLOW_DIR)/7_placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
-# layout picture
+# layout pictures, placed and final
 picture: $(FLOW_DIR)/7_placed.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_placed.def LAYOUT_IMAGE=runs/placed.png IMAGE_WIDTH=480 \
+	  openroad -exit -no_init scripts/layout_image.tcl
+
+picture-final: $(FLOW_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_IMAGE=runs/final.png IMAGE_WIDTH=960 \
 	  openroad -exit -no_init scripts/layout_image.tcl
 
 clean-flow:
@@ -98,21 +103,47 @@ clean-flow:
 # continuous integration
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,placement,grid,routing,parasitics,slack,electrical
+CI_STEPS = ci-function place early check-floorplan finish ci-layout eqcheck scan-shift bench-reset-x skew vt-share
 
-.PHONY: ci ci-function
+.PHONY: ci ci-function ci-layout signoff signoff-scripts
 
 ci-function:
 	signoff run signoff/grosseto_tlb.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
 
+# the routed layout: unconstrained endpoints, unmatched constraints, macros, supplies, opens, router markers and slack
+ci-layout: $(FLOW_DIR)/final.odb
+	signoff run signoff/grosseto_tlb.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_DIR)/layout
+
+# each step runs even when one before it fails, so that one run shows every failure
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-function place early check-floorplan; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=pass; \
+	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	  echo "ci step $$step: $$verdict, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# sign-off from a clean checkout: the level to GDS, the whole command, then the own measurements
+SIGNOFF_SCRIPTS = check-floorplan eqcheck scan-shift bench-reset-x skew vt-share idle-power
+
+signoff-scripts:
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
+
+signoff: $(FLOW_DIR)/final.odb
+	@status=0; \
+	signoff run signoff/grosseto_tlb.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 .PHONY: model

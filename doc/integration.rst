@@ -99,7 +99,7 @@ Pins and layers
      - ``scan_en``, ``scan_in``, ``scan_out``, below the east bank wing
      - Test access
 
-The outline is a 3:2 rectangle with its long sides north and south. It is fixed from the first synthesis, and the measured size is given in the implementation record of that run and in the LEF. Pin positions and layers are those of the LEF.
+The outline is a 3:2 rectangle with its long sides north and south, fixed at RTL freeze: a die of 313.47 x 208.98 um around a core of 306.99 x 204.66 um. Pin positions and layers are those of the LEF.
 
 Signals use M1 to M7 only, and the abstract blocks those layers over the whole block. M8 and M9 carry the chip's power. The block's M8 and M9 straps are its supply pins (``VDD`` and ``VSS``), and the top's grid connects to them there. No top-level signal is expected to cross the block.
 

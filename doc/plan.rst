@@ -512,7 +512,7 @@ The specification's static IR-drop limit is 3% per rail, VDD and VSS each. The a
 Timing
 ------
 
-Setup is closed at SS, 0.63 V and 100 C with 5% derates on cells and nets, the SRAMs' typical views with 10%, and 26 ps of uncertainty, which leaves 843 ps a stage. Hold is closed at SS and FF with 8 ps. Placed timing with scan flops, clock gates, derates and uncertainty must be within 5% of the period (43 ps) before routing starts.
+The block is one flat level with no hardened partition, so the timing that sign-off reports on it is already flat timing, and no separate run across a hierarchy is needed. Setup is closed at SS, 0.63 V and 100 C with 5% derates on cells and nets, the SRAMs' typical views with 10%, and 26 ps of uncertainty, which leaves 843 ps a stage. Hold is closed at SS and FF with 8 ps. Placed timing with scan flops, clock gates, derates and uncertainty must be within 5% of the period (43 ps) before routing starts.
 
 .. list-table::
    :header-rows: 1

@@ -103,7 +103,9 @@ clean-flow:
 # continuous integration
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,placement,grid,routing,parasitics,slack,electrical
+# The early step has already held the same constraints to the placed netlist (constrained, exceptions, sdc).
+# On the routed design those three took 19 minutes, so CI leaves them to make signoff.
+CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
 CI_STEPS = ci-function place early check-floorplan finish ci-layout eqcheck scan-shift bench-reset-x skew vt-share
 
 .PHONY: ci ci-function ci-layout signoff signoff-scripts
@@ -111,7 +113,7 @@ CI_STEPS = ci-function place early check-floorplan finish ci-layout eqcheck scan
 ci-function:
 	signoff run signoff/grosseto_tlb.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
 
-# the routed layout: unconstrained endpoints, unmatched constraints, macros, supplies, opens, router markers and slack
+# the routed layout: macros, supplies, opens, router markers, slack and electrical limits
 ci-layout: $(FLOW_DIR)/final.odb
 	signoff run signoff/grosseto_tlb.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_DIR)/layout
 

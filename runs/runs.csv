@@ -13,3 +13,5 @@ r11,c6e0700,48,routed,66489,83839,37664,306.99 x 204.66,0.626,7.4,16.6,0.0,4.0,0
 r12,096b5f8,56,placed,73705,84895,38617,310.23 x 206.82,0.620,not measured,-25.0,-25.1,not run,not run,not run,r12_walkers_56_closure.rst
 r13,096b5f8 with port regions,56,placed,73705,not measured,38818,310.23 x 206.82,0.620,not measured,-36.2,-258.3,not run,not run,not run,r12_walkers_56_closure.rst
 r14,65b2ef4,56,placed,74142,not measured,38935,313.47 x 208.82,0.620,not measured,-21.6,-21.6,not run,not run,not run,r12_walkers_56_closure.rst
+r15,65b2ef4,56,routed and sign-off run,74142,not measured,39726,313.47 x 208.98,0.630,not measured,28.0,0.0,-0.0003,0,0,r15_first_signoff.rst
+r16,65b2ef4,56,routed and sign-off run,74142,99430,40019,313.47 x 208.98,0.640,7.2,9.6,0.0,9.8,0,0,r16_signoff_frozen.rst

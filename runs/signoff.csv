@@ -1,0 +1,34 @@
+name,figure,value
+grosseto_tlb,bench_hit_latency_cycles,6
+grosseto_tlb,bench_hit_latency_stream_cycles,6
+grosseto_tlb,bench_hits_per_cycle,4
+grosseto_tlb,bench_hits_per_cycle_fixed_bank,4
+grosseto_tlb,bench_hits_per_cycle_rotating,4
+grosseto_tlb,bench_idle_from_ns,1836.73
+grosseto_tlb,bench_idle_to_ns,8788.73
+grosseto_tlb,bench_miss_interval_cycles,7.417
+grosseto_tlb,bench_miss_interval_limit16_cycles,27.405
+grosseto_tlb,bench_reset_read_offsets_covered,7
+grosseto_tlb,bench_storm_reads_few_pages,4
+grosseto_tlb,bench_storm_reads_many_pages,63
+grosseto_tlb,bench_walk_occupancy_cycles,415.342
+grosseto_tlb,bench_walkers,56
+grosseto_tlb,bench_workload_cycles,6000
+grosseto_tlb,bench_workload_from_ns,5886.27
+grosseto_tlb,bench_workload_reads_per_cycle,0.103
+grosseto_tlb,bench_workload_responses_per_cycle,2.756
+grosseto_tlb,bench_workload_to_ns,11100.3
+grosseto_tlb,cell_area_um2,14237.5
+grosseto_tlb,core_area_um2,62828.6
+grosseto_tlb,die_area_um2,65509
+grosseto_tlb,excepted_endpoints,404
+grosseto_tlb,exceptions,10
+grosseto_tlb,hold_slack_ns,0.00982
+grosseto_tlb,max_delays_ns,10.869
+grosseto_tlb,period_ns,0.869
+grosseto_tlb,power_mw,189.815
+grosseto_tlb,setup_slack_ns,0.009559
+grosseto_tlb,synth_cells,74100
+grosseto_tlb,timed_endpoints,94900
+grosseto_tlb,walk_occupancy_cycles,415.352
+grosseto_tlb,wire_length_um,1.07113e+06

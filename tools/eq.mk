@@ -43,20 +43,20 @@ define eq_prove
 	  $(1)/report.json 2>/dev/null || true
 endef
 
-.PHONY: eqcheck eqcheck-selftest
+.PHONY: equivalence equivalence-selftest
 
 # only exit 0 is a proof; 2 (no answer) and a time-out fail as well
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	$(call eq_prove,$(EQ_DIR)/final,$(EQ_NETLIST),$(EQ_WALL))
 	@status=$$(cat $(EQ_DIR)/final/status); \
 	if [ "$$status" = 0 ]; then echo "eqcheck: $(EQ_NETLIST) equals the RTL"; \
 	else echo "eqcheck: FAIL, exit $$status, see $(EQ_DIR)/final/eqcheck.out"; exit 1; fi
 
 # the same proof on a copy with one gate changed must find the difference (exit 1)
-eqcheck-selftest: $(NETLIST)
+equivalence-selftest: $(NETLIST)
 	@mkdir -p $(EQ_DIR)
 	python3 scripts/swap_gate.py $(EQ_NETLIST) $(EQ_DIR)/swapped.v
 	$(call eq_prove,$(EQ_DIR)/selftest,$(EQ_DIR)/swapped.v,$(EQ_SELFTEST_WALL))
 	@status=$$(cat $(EQ_DIR)/selftest/status); \
-	if [ "$$status" = 1 ]; then echo "eqcheck-selftest: the changed netlist was found unequal"; \
-	else echo "eqcheck-selftest: FAIL, exit $$status where 1 was expected, see $(EQ_DIR)/selftest/eqcheck.out"; exit 1; fi
+	if [ "$$status" = 1 ]; then echo "equivalence-selftest: the changed netlist was found unequal"; \
+	else echo "equivalence-selftest: FAIL, exit $$status where 1 was expected, see $(EQ_DIR)/selftest/eqcheck.out"; exit 1; fi

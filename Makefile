@@ -106,7 +106,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The early step has already held the same constraints to the placed netlist (constrained, exceptions, sdc).
 # On the routed design those three took 19 minutes, so CI leaves them to make signoff.
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
-CI_STEPS = ci-function place early check-floorplan finish ci-layout eqcheck scan-shift bench-reset-x skew vt-share
+CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
 
 .PHONY: ci ci-function ci-layout signoff signoff-scripts
 
@@ -131,7 +131,7 @@ ci:
 	test $$failed -eq 0
 
 # sign-off from a clean checkout: the level to GDS, the whole command, then the own measurements
-SIGNOFF_SCRIPTS = check-floorplan eqcheck scan-shift bench-reset-x skew vt-share idle-power
+SIGNOFF_SCRIPTS = check-floorplan equivalence scan-shift bench-reset-x skew vt-share idle-power
 
 signoff-scripts:
 	@failed=""; \

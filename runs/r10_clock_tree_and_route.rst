@@ -57,7 +57,7 @@ Clock tree
 
 The first tree left the SRAM clock pins on the leaf nearest each macro, so the four SRAMs of a bank shared one BUFx4 with 100 fF of pin load. Their clock reached them at 533 ps against 247 to 281 ps at the flops, and hold repair inserted 4,193 buffers, most of them on the SRAM write data. Each SRAM now has a BUFx12f of its own, fed from the net of its branch whose arrival plus the buffer comes nearest the registers' mean arrival, and an SRAM still more than 25 ps late after that is moved one level up. One version fed an SRAM buffer from another SRAM buffer's net, which put bank 5 way 3 at 347 ps. The branch walk now skips these buffers.
 
-A tighter ``-max_skew`` of 25 ps raised the mean latency from 254 to 340 ps and left the flop spread at 62 ps, so the tree keeps 40 ps. Laypnr's own tree repair after the SRAMs were hung on gave no gain (62.7 ps) and is not used. The flops alone spread over 50 to 55 ps at SS in every run, so the SRAMs have about 5 ps of room. In r10 the feed chosen for bank 3 way 3 from placement estimates came out 42 ps early after extraction, which gave 68.5 ps. In r11 every SRAM fell inside the flop spread.
+A tighter ``-max_skew`` of 25 ps raised the mean latency from 254 to 340 ps and left the flop spread at 62 ps, so the tree keeps 40 ps. The tree builder's own repair after the SRAMs were hung on gave no gain (62.7 ps) and is not used. The flops alone spread over 50 to 55 ps at SS in every run, so the SRAMs have about 5 ps of room. In r10 the feed chosen for bank 3 way 3 from placement estimates came out 42 ps early after extraction, which gave 68.5 ps. In r11 every SRAM fell inside the flop spread.
 
 Setup repair runs with ``scan_en`` held at 0, because with the enable free its paths to the root clock gates are timed at the functional period, which held the first repair at -45.8 ps on ``u_walk.g_group[2].u_group_gate.u_icg/SE``. Shift runs at 10 ns. Hold is repaired with the enable free and then held at 0. The tree cells and clock gates are set dont_touch during repair. The global-route repair keeps a setup margin of 15 ps, because r10 without it lost up to 13 ps from global routes to extraction (-9.2 ps at the end in one run).
 

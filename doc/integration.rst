@@ -106,7 +106,7 @@ Signals use M1 to M7 only, and the abstract blocks those layers over the whole b
 Power
 -----
 
-The specification's static IR-drop limit of 3% per rail is the block's own share, counted from its M8 and M9 pins. The drop of the top's grid down to those pins adds to it and must be budgeted at the top. The block's IR analysis takes the specification's macro powers (1.6 mW per 256x64, 1.0 mW per 128x64 and 0.3 mW per small macro) and the standard-cell power of the sustained workload.
+The specification's static IR-drop limit of 3% per rail is the block's own share, counted from its M8 and M9 pins. The drop of the top's grid down to those pins adds to it and must be budgeted at the top. The block's IR analysis takes the standard-cell power of the sustained workload and, for each SRAM, the power of its Liberty view plus the specification's figure (1.6 mW per 256x64, 1.0 mW per 128x64 and 0.3 mW per small macro), because the sign-off power check adds the second to the first. The SRAMs then draw 166.8 mW in place of the specification's 59.8 mW, so the drop that the README gives is pessimistic.
 
 The specification's idle limit holds the standard-cell power with the clock running and no traffic within 15% of the sustained-workload power. It is measured with the activity of the idle and workload runs, and the figures are given with the power run that made them.
 

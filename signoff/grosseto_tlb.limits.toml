@@ -87,3 +87,10 @@ max = 7
 figure = "walk_occupancy_cycles"
 value = "bench_miss_interval_cycles * bench_walkers"
 max = 432
+
+# outline frozen at RTL freeze: 62% starting utilization, 3:2, long sides north and south
+# (die 313.47 x 208.98 um)
+[[goal]]
+figure = "die_area_um2"
+min = 65500
+max = 65520

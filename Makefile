@@ -8,13 +8,14 @@ RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
 export PLATFORM_DIR THREADS FLOW_DIR
 
-.PHONY: all synth floorplan pdn scan global_place stitch place early check-floorplan picture picture-final clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place early check-floorplan picture picture-final picture-units clean-flow FORCE
 
 all: place
 
 include tools/flow.mk
 include tools/sim.mk
 include flow/backend.mk
+include flow/views.mk
 include tools/eq.mk
 
 # a stage reruns when the hash of its inputs changes, not their dates
@@ -96,6 +97,11 @@ picture: $(FLOW_DIR)/7_placed.odb
 picture-final: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_IMAGE=runs/final.png IMAGE_WIDTH=960 \
 	  openroad -exit -no_init scripts/layout_image.tcl
+
+# the README's picture: the routed cells before fill, coloured by unit, with the SRAMs and the pins
+PYTHON_EXE ?= python3
+picture-units: $(FLOW_DIR)/11_eco.odb
+	$(PYTHON_EXE) scripts/unit_picture.py --platform $(PLATFORM_DIR) --width 960 $(FLOW_DIR)/11_eco.def runs/units.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -99,9 +99,9 @@ Pins and layers
      - ``scan_en``, ``scan_in``, ``scan_out``, below the east bank wing
      - Test access
 
-The outline is a 3:2 rectangle with its long sides north and south, fixed at RTL freeze: a die of 313.47 x 208.98 um around a core of 306.99 x 204.66 um. Pin positions and layers are those of the LEF.
+The outline is a 3:2 rectangle with its long sides north and south, fixed at RTL freeze: a die of 313.47 x 208.98 um around a core of 306.99 x 204.66 um. Pin positions and shapes are those of the LEF. The 826 signal pins sit on the die edge, on M5 along the north and south edges (633 pins) and on M4 and M6 along the west and east edges (97 and 96 pins).
 
-Signals use M1 to M7 only, and the abstract blocks those layers over the whole block. M8 and M9 carry the chip's power. The block's M8 and M9 straps are its supply pins (``VDD`` and ``VSS``), and the top's grid connects to them there. No top-level signal is expected to cross the block.
+Signals use M1 to M7 only, and the abstract blocks those layers over the whole outline. M8 and M9 carry the chip's power. The block's M8 and M9 straps are its supply pins (``VDD`` and ``VSS``), and the top's grid connects to them there. The straps are 1.6 um wide at a pitch of 21.6 um for each net, horizontal on M8 and vertical on M9. The abstract has no blockage on M8 or M9, so that the top's grid can connect to the supply pins. No top-level signal is expected to cross the block.
 
 Power
 -----
@@ -118,32 +118,131 @@ There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, with one ``scan_en`
 Hand-off views
 --------------
 
-The block is handed over twice: the frozen block, signed off with the kit as installed, and the ECO database, re-closed on the late kit update. Each hand-off has the views below, built by make from its routed database. Figures in the timing models rest on SRAM views that are typical only, timed with a 10% derate, and are estimates to that extent.
+The block is handed over twice: the frozen block, signed off with the kit as installed, and the ECO database, re-closed on the late kit update. ``make views`` builds one hand-off from a routed database folder (``VIEWS_SOURCE``, default ``build/flow``) into ``build/views/NAME`` (``VIEWS_NAME``, default ``frozen``), and ``make views-eco`` builds the other from ``build/eco`` into ``build/views/eco``. The top must take the ECO database's views together with the updated kit, and the frozen block's with the kit as installed. Which of the two databases has passed sign-off, and with what figures, is stated in the README's table of results.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 16 30 54
 
    * - View
-     - Frozen block
-     - ECO database
+     - File
+     - How it is made
    * - GDS
-     - Layout with the SRAM macros merged
-     - Same, after the ECO
+     - ``grosseto_tlb.gds``
+     - Copy of the database's merged GDS (``final.gds``), with the cells' and SRAMs' layouts.
    * - LEF
-     - Abstract with outline, pins and blockages
-     - Outline, pins and macro placement unchanged, as the exit criteria require
+     - ``grosseto_tlb.lef``
+     - Abstract of the routed database: outline, signal pins with their layers and shapes, ``VDD`` and ``VSS`` pins on M8 and M9, and a blockage over the whole outline on each of M1 to M7.
    * - Liberty
-     - Timing model for each sign-off corner
-     - Timing model for each sign-off corner, at the raised wire capacitance
+     - ``grosseto_tlb_ss.lib``, ``grosseto_tlb_tt.lib``, ``grosseto_tlb_ff.lib``
+     - Timing model of the functional mode at one corner, written in a session that loads only that corner's libraries and reads the view's SPEF.
    * - Netlist
-     - Verilog with scan chains
-     - Verilog after the ECO
+     - ``grosseto_tlb.v``
+     - Copy of the final Verilog (``final.v``), with the scan chains and without fill and tap cells.
    * - SPEF
-     - Extracted parasitics
-     - Extracted with 12% more capacitance on M1 to M7
+     - ``grosseto_tlb.spef``
+     - Extracted from the routed database with the rules file given by ``VIEWS_RC_RULES``.
    * - SDC
-     - Constraints of the functional and shift modes
-     - The same constraints
+     - ``grosseto_tlb_func.sdc``, ``grosseto_tlb_shift.sdc``
+     - Each mode's constraints, read on the routed database at SS and FF and written back as plain SDC.
 
-The top must take the ECO database's views together with the updated kit, and the frozen block's with the kit as installed. Which of the two databases has passed sign-off, and with what figures, is stated in the README's table of results.
+The frozen block's views take the kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The ECO database's views must be extracted at the raised capacitance, so ``make views-eco`` fails unless ``ECO_RC_RULES`` names the rules file of the kit update. ``VIEWS_THREADS`` (default 4) sets the threads of each session. The sessions' logs stand in ``logs/`` of the view folder.
+
+Corners
+~~~~~~~
+
+Each model takes the standard-cell libraries of one corner of the ASAP7 kit, in all three thresholds, as the layout flow reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Model
+     - Libraries
+     - ``clk`` minimum period
+     - ``req0_valid`` setup, hold
+     - ``rsp0_valid`` clock to output, rising
+     - ``clk`` insertion delay
+   * - SS, 0.63 V, 100 C
+     - ``*_SS_nldm_*``
+     - 849.8 ps
+     - 46.0, 178.2 ps
+     - 495.2 to 527.3 ps
+     - 233.9 to 309.6 ps
+   * - TT, 0.70 V, 25 C
+     - ``*_TT_nldm_*``
+     - 652.6 ps
+     - 20.4, 132.0 ps
+     - 349.5 to 370.7 ps
+     - 171.4 to 233.2 ps
+   * - FF, 0.77 V, 0 C
+     - ``*_FF_nldm_*``
+     - 566.2 ps
+     - 3.0, 108.0 ps
+     - 268.3 to 284.0 ps
+     - 136.5 to 194.6 ps
+
+The figures are those of the frozen block (run r16), each at a clock transition of 0 ps and the smallest table entry for data transition and load. Every figure rests on SRAM views that are typical only, so the figures are estimates.
+
+What the timing models contain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written with the block's own clock tree, propagated, and every arc is timed from the ``clk`` or ``ring_clk`` pin. The arcs therefore carry the block's insertion delay, which gives the large input hold times and long clock-to-output times in the table above. The port budgets of the block count from the mean clock arrival at its registers, so the top's clock must reach the ``clk`` pin earlier than its own registers by about the block's insertion delay.
+
+The models are written from the functional constraints with every ``set_driving_cell`` removed, because a model counts the clock port's driver into every arc. The top times its own drivers into the pins. The block's derates (5% on cells and nets, 10% on the SRAM cells) are part of the setup and hold checks on the inputs and of the minimum period of ``clk``. The clock-to-output and clock tree arcs are written without them, and the top's own derates apply to those. The minimum period of ``clk`` also counts the block's setup uncertainty of 26 ps, while the port arcs carry none.
+
+The models leave out:
+
+- the SRAMs' corner behaviour, because their only view is typical and it is read into every corner with the 10% derate;
+- the shift mode, which is given by its SDC alone, since ``scan_en`` is held low;
+- the exceptions between ``clk`` and ``ring_clk``, which bound only paths inside the block;
+- arcs on ports that no register reads or drives, namely ``axi_rlast``, 64 bits of ``axi_rdata``, ``cmd_arg[63:49]``, the constant outputs ``axi_arlen``, ``axi_arsize`` and ``axi_arburst``, and ``scan_en``;
+- noise, power and leakage models, and current-source delay tables.
+
+The model's area is that of its cells and macros (39,136 um2). The footprint is the LEF's.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The SDC of each mode is written by the timer from the constraints in ``constraints/``, after they are read on the routed database with the clock tree built. It holds no ``source`` command, no variable, no procedure and no path of the build machine. Each port delay names, with ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean arrival at SS and FF, as in the layout flow (``u_walk.g_walker[15].u_walker.table_ppn[22]$_DFFE_PP_/CLK`` for ``clk`` in the frozen block). The drivers and loads of the ports are kept. Read alone with the netlist and SPEF at SS, the functional SDC gives the sign-off setup slack of the frozen block (9.62 ps).
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``scripts/check_views.tcl``, which reads the views back. The LEF's and every Liberty's pin names, directions and bus widths must equal the netlist's ports. The LEF must have ``VDD`` and ``VSS`` on M8 and M9 only, signal pins on M1 to M7 only, and blockages over the outline on M1 to M7 and on no other layer. The Liberty files must each have the one cell, both supply pins, timing arcs and a minimum period on ``clk``, and no two corners may give the same period. The SDC files must hold only SDC commands, no ``source``, variable or path, and name only ports, instances and clocks that exist. Its report is ``check.rpt`` in the view folder. A missing or empty file, or a line that the check cannot parse, fails it.
+
+``make views-check-selftest`` feeds the check one broken view at a time, and passes only when each is caught for its reason: a LEF pin renamed, a LEF output turned into an input, the abstract before its supply-layer blockages are removed, a Liberty without the ``rsp0_valid`` pin, a Liberty whose ``axi_araddr`` bus is one bit short, the slow model given twice, a missing Liberty, an SDC with a ``source`` line, and ``constraints/func.sdc`` itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Frozen block (r16)
+     - Size
+     - Result
+   * - ``grosseto_tlb.gds``
+     - 184 MB
+     - copy
+   * - ``grosseto_tlb.spef``
+     - 157 MB
+     - as the database's own ``final.spef``, but for node numbers and rounding on about 1,000 of 5.6 million lines
+   * - ``grosseto_tlb.v``
+     - 12.6 MB
+     - 87 ports, 826 bits
+   * - ``grosseto_tlb.lef``
+     - 130 kB
+     - pass
+   * - ``grosseto_tlb_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - 1.9 MB each
+     - pass, 1,468 timing groups each
+   * - ``grosseto_tlb_func.sdc``, ``_shift.sdc``
+     - 410 kB each
+     - pass
+   * - ``make views``
+     - 37 s on 4 threads, 1.5 GB
+     - every view built and checked
+   * - ``make views-check-selftest``
+     - 6 s
+     - all 9 broken views caught
+
+The ECO database's views have not been built yet.

@@ -1,7 +1,7 @@
 Grosseto-TLB design review
 ==========================
 
-Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan and rows R13 to R16 from a second review of the plan. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
+Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan, rows R13 to R16 from a second review of the plan, and R17 from the idle-power report of run r16. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ Each row is a case that was worked through the plan as first written and broke i
      - minor, because the copy holds only the walk-cache enable, the fill enable and the walker limit, which change throughput but never a translation or a response
      - Configuration reaches the core from holding registers without reset that change only while the handshake is idle, and a new load follows every ring reset.
      - ring, resets_core and resets_ring runs (pass at commit 65b2ef4): a ring reset in each cycle of a load, with the core's copy checked to be the old or the new configuration in every cycle.
+   * - R17
+     - The block idles with the clock running. On the r16 layout the ungated branch of ``clk`` still reaches 826 fine clock gates and about 900 flops (crossbar, response ports, miss arbiter, command engine, configuration copy), so idle power is 3.835 mW against 23.231 mW of workload power, 16.5% against the specification's 15% (idle-power report of r16).
+     - serious, because the idle limit is a target of the specification
+     - Root gates for the crossbar and response ports, for the miss arbiter and for the configuration copy, and the walker count and event registers moved behind the AXI and response gate (Grosseto-TLB plan, Clocking). The command fields load only at acceptance, so ``cmd_ack_tag`` holds the accepted tag (Grosseto-TLB interface, Command port).
+     - wake run: a request on each port, every command kind, ring reads, writes and snapshots in the first cycle after 500 idle cycles, and a reset of each domain after an idle. Idle power on the routed layout (own script, README table).

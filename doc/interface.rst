@@ -222,7 +222,7 @@ Each walker has at most one read outstanding. Walkers with a read to issue are s
 Commands
 --------
 
-A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high. One command runs at a time, and ``cmd_ready`` stays low from acceptance until the command's acknowledge has been taken. The acknowledge is taken in a cycle where ``cmd_ack_valid`` and ``cmd_ack_ready`` are both high, and carries the command's tag.
+A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high. One command runs at a time, and ``cmd_ready`` stays low from acceptance until the command's acknowledge has been taken. The acknowledge is taken in a cycle where ``cmd_ack_valid`` and ``cmd_ack_ready`` are both high, and carries the command's tag. ``cmd_ack_tag`` holds the tag of the last accepted command and is defined only while ``cmd_ack_valid`` is high.
 
 .. list-table::
    :header-rows: 1

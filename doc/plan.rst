@@ -457,10 +457,23 @@ Root clock gates stand together in a small fence at the clock root, just below t
      - Merge and PRT
      - A miss offered, the skid or merge register valid, or a PRT entry or held insert pending
    * - AXI and response
-     - Walk engine, VMID table, AXI master and walk responses
-     - Any walker active, the merge register valid, any register of the walk engine, AXI master or walk response path valid, a fill register loaded, the VMID table's clear, or a REBIND write
+     - Walk engine, VMID table, AXI master, walk responses, the walker count and the walk and fault event registers
+     - Any walker active, the merge register valid, any register of the walk engine, AXI master or walk response path valid, a fill register loaded, the VMID table's clear, a REBIND write, or a walker count or event register not yet settled
+   * - Ports (``u_lookup.u_port_gate``)
+     - Crossbar, the four response ports, and the drain and event registers of the lookup unit
+     - A request head valid, the crossbar busy (initial sweep, sweep sequence, miss credits outstanding, fill or initial-sweep grants), a response port busy (staged or queued responses, held or reserved credits, drain count), a walk response offered, the fill register held, a sweep or drain start, or a drain or event register not yet settled
+   * - Miss queues (``u_lookup.u_queue_gate``)
+     - Miss arbiter
+     - A registered bank miss, a miss queued, the output register full, or a dequeue pulse not yet cleared
+   * - Configuration (``u_core_cfg.u_cfg_gate``)
+     - Core configuration copy, status counters and snapshot sender
+     - A synchronised load request not yet acknowledged, a snapshot handshake step due, the hold-off after reset counting, or an event count not zero
 
 A walker group's gate opens one cycle ahead of the allocation, from the registered valid of the merge input, because an enable computed from the merge result would be timed against the early clock at the root (see R6 in Grosseto-TLB design review). Every root gate enable starts at a register for the same reason. Synthesis adds fine gates on register enables inside every branch.
+
+The port, miss-queue and configuration gates were added after the RTL freeze, because the idle power of run r16 was 16.5% against the specification's 15%, with the crossbar, the response ports, the miss arbiter, the command engine and the configuration copy still clocked in idle (R17 in the design review table). Every term of their enables is a register or a small decode of registers. A lookup holds a miss credit in the crossbar and a response credit in its port from the edge after its grant until its bank result has been used, so a bank result never reaches a closed gate. A response that waits for ``rspP_ready`` keeps its port busy, so back-pressure keeps the gate open. A walk response or a fill opens the gate from the walk unit's registers in the cycle in which it is first offered, and the initial sweep after reset holds it open through the crossbar's initial-sweep flag.
+
+A command is accepted straight from ``cmd_valid``, which arrives too late at the root for a gate enable, so the command engine's state, ``cmd_ready`` and window registers stay on the free-running clock. Its command fields load only in the cycle of acceptance, so ``cmd_ack_tag`` holds the accepted command's tag until the acknowledge. The request skids, the AXI read-address registers, ``ports_open``, the synchronisers and the reset synchronisers also stay on the free-running clock.
 
 The SRAM clock pins are sinks of the same tree and are balanced with the flops. The skew target in the core domain is 60 ps over flops and SRAM clock pins together. The sign-off skew figure covers only the registers, so a script of the project's own measures the SRAM pins as well.
 
@@ -500,7 +513,7 @@ Mux-D scan flops replace the flops after the floorplan, and the chains are stitc
 Power and idle
 --------------
 
-The specification's idle limit is standard-cell power with the clock running and no traffic, at most 15% of that of the sustained workload. With no traffic every root gate is closed, and only the clock root and the fence of gates, the request and response ports, the crossbar's control, the command engine, the core configuration copy and counters with the snapshot sender, the reset synchronisers and the ring domain keep a running clock. The idle and workload runs give the activity, and both figures are recorded with the power run that uses them.
+The specification's idle limit is standard-cell power with the clock running and no traffic, at most 15% of that of the sustained workload. With no traffic every root gate is closed, and only the clock root and the fence of gates, the request skids, the command engine's accepting registers, the AXI read-address registers, the synchronisers, the reset synchronisers and the ring domain keep a running clock. The configuration gate opens for a few edges at each status snapshot. The idle and workload runs give the activity, and both figures are recorded with the power run that uses them.
 
 Power grid
 ----------

@@ -410,6 +410,7 @@ module grosseto_tlb
   tlb_core_cfg u_core_cfg (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .load_req(load_req),
     .load_ack(load_ack),
     .reload_req(reload_req),

@@ -69,9 +69,9 @@ module tlb_cmd
   end
   assign swept = bank_swept & cache_swept;
 
-  // command fields, taken while idle
+  // command fields, taken at acceptance
   always_ff @(posedge clk) begin
-    if (state == CMD_IDLE) begin
+    if (accept) begin
       sweep_op <= cmd_op;
       cmd_ack_tag <= cmd_tag;
       scope_vmid <= cmd_vmid;

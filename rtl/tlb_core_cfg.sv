@@ -3,6 +3,7 @@ module tlb_core_cfg
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic load_req,
   output logic load_ack,
   output logic reload_req,
@@ -47,6 +48,8 @@ module tlb_core_cfg
   logic [15:0] snapshot_total;
   logic [15:0] snapshot_total_next;
   logic [3:0] fault_sum;
+  logic clk_cfg;
+  logic cfg_enable;
 
   // configuration load from the ring domain
   tlb_sync u_load_req_sync (
@@ -57,7 +60,18 @@ module tlb_core_cfg
 
   assign load_take = load_req_sync & ~load_ack;
 
-  always_ff @(posedge clk) begin
+  // only the synchronisers run on the free clock. the rest is clocked while a handshake
+  // has a step to take, events arrive, or the hold-off counts down.
+  assign cfg_enable = rst | (load_req_sync ^ load_ack) | ~(snapshot_req ^ snapshot_ack_sync) | (hold_off != '0) | (hit_events != '0) | (miss_events != '0) | walk_events | (lookup_fault_events != '0) | (walk_fault_events != '0);
+
+  tlb_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_cfg)
+  );
+
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       load_ack <= 1'b0;
     end else begin
@@ -65,7 +79,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       cfg_walk_cache_en <= 1'b1;
       cfg_fill_en <= 1'b1;
@@ -77,7 +91,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       cfg_loaded <= 1'b0;
       reload_req <= 1'b1;
@@ -90,7 +104,7 @@ module tlb_core_cfg
   // event counters
   assign fault_sum = {1'b0, lookup_fault_events} + {1'b0, walk_fault_events};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       hit_count <= '0;
     end else if (hit_events != '0) begin
@@ -98,7 +112,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       miss_count <= '0;
     end else if (miss_events != '0) begin
@@ -106,7 +120,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       walk_count <= '0;
     end else if (walk_events) begin
@@ -114,7 +128,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       fault_count <= '0;
     end else if (fault_sum != '0) begin
@@ -129,7 +143,7 @@ module tlb_core_cfg
     .sync_out(snapshot_ack_sync)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       hold_off <= 6'(HOLD_OFF_CYCLES);
     end else if (hold_off != '0) begin
@@ -140,7 +154,7 @@ module tlb_core_cfg
   assign snapshot_start = ~rst & (hold_off == '0) & ~snapshot_req & ~snapshot_ack_sync;
   assign snapshot_total_next = snapshot_total + 16'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       snapshot_req <= 1'b0;
     end else if (snapshot_start) begin
@@ -150,7 +164,7 @@ module tlb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       snapshot_total <= '0;
     end else if (snapshot_start) begin
@@ -159,7 +173,7 @@ module tlb_core_cfg
   end
 
   // snapshot data, stable while the request is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cfg) begin
     if (snapshot_start) begin
       snapshot_status <= {walkers_active, cmd_busy, ports_open};
       snapshot_hits <= hit_count;

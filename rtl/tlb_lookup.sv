@@ -110,6 +110,36 @@ module tlb_lookup
 
   logic drain_mark;
 
+  // root clock gates
+  logic clk_port;
+  logic clk_queue;
+  logic xbar_busy;
+  logic [PORTS-1:0] response_busy;
+  logic queue_busy;
+  logic drain_busy;
+  logic event_busy;
+  logic port_enable;
+  logic queue_enable;
+
+  // the port gate covers the crossbar, the response ports and the drain and event registers.
+  // every term is a register, so the enable never waits on the arbitration.
+  assign port_enable = rst | (|head_valid) | xbar_busy | (|response_busy) | (|wrsp_want) | fill_held | sweep_start | drain_start | drain_busy | event_busy;
+  assign queue_enable = rst | (|bank_miss) | queue_busy;
+
+  tlb_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_port)
+  );
+
+  tlb_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_enable),
+    .scan_en(scan_en),
+    .gated_clk(clk_queue)
+  );
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     tlb_req_port u_req_port (
       .clk(clk),
@@ -132,7 +162,7 @@ module tlb_lookup
     tlb_rsp_port #(
       .PORT(p)
     ) u_rsp_port (
-      .clk(clk),
+      .clk(clk_port),
       .rst(rst),
       .bank_valid(bank_valid),
       .bank_hit(bank_hit),
@@ -164,12 +194,13 @@ module tlb_lookup
       .rsp_ppn(rsp_ppn[p]),
       .rsp_size(rsp_size[p]),
       .rsp_perm(rsp_perm[p]),
-      .rsp_status(rsp_status[p])
+      .rsp_status(rsp_status[p]),
+      .busy(response_busy[p])
     );
   end
 
   tlb_xbar u_xbar (
-    .clk(clk),
+    .clk(clk_port),
     .rst(rst),
     .head_valid(head_valid),
     .head_vmid(head_vmid),
@@ -212,7 +243,8 @@ module tlb_lookup
     .grant_entry(grant_entry),
     .grant_rid(grant_rid),
     .grant_type(grant_type),
-    .grant_port(grant_port)
+    .grant_port(grant_port),
+    .busy(xbar_busy)
   );
 
   // banks, each behind its own root clock gate
@@ -271,7 +303,7 @@ module tlb_lookup
   end
 
   tlb_miss_arb u_miss_arb (
-    .clk(clk),
+    .clk(clk_queue),
     .rst(rst),
     .bank_miss(bank_miss),
     .bank_vmid(bank_vmid),
@@ -288,7 +320,8 @@ module tlb_lookup
     .miss_rid(miss_rid),
     .miss_type(miss_type),
     .miss_port(miss_port),
-    .miss_way(miss_way)
+    .miss_way(miss_way),
+    .busy(queue_busy)
   );
 
   // drain
@@ -299,8 +332,9 @@ module tlb_lookup
   logic drain_done_q;
 
   assign drain_mark = drain_settle_q[4];
+  assign drain_busy = (|drain_settle_q) | drain_wait_q | drain_done_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (rst) begin
       drain_settle_q <= '0;
       drain_wait_q <= 1'b0;
@@ -338,7 +372,7 @@ module tlb_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (rst) begin
       hit_events_q <= '0;
       miss_events_q <= '0;
@@ -350,6 +384,7 @@ module tlb_lookup
     end
   end
 
+  assign event_busy = (hit_events_q != '0) | (miss_events_q != '0);
   assign hit_events = hit_events_q;
   assign miss_events = miss_events_q;
   assign fault_events = fault_events_q;

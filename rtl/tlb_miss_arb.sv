@@ -18,7 +18,8 @@ module tlb_miss_arb
   output logic [RID_W-1:0] miss_rid,
   output logic [TYPE_W-1:0] miss_type,
   output logic [PORT_W-1:0] miss_port,
-  output logic [WAY_W-1:0] miss_way
+  output logic [WAY_W-1:0] miss_way,
+  output logic busy
 );
 
   typedef struct packed {
@@ -169,5 +170,6 @@ module tlb_miss_arb
   assign miss_type = out_q.access;
   assign miss_port = out_q.port;
   assign miss_way = out_q.way;
+  assign busy = (|count_q) | out_valid_q | (|dequeue_q);
 
 endmodule

@@ -35,7 +35,8 @@ module tlb_rsp_port
   output logic [PPN_W-1:0] rsp_ppn,
   output logic [1:0] rsp_size,
   output logic [1:0] rsp_perm,
-  output logic [1:0] rsp_status
+  output logic [1:0] rsp_status,
+  output logic busy
 );
 
   typedef struct packed {
@@ -277,5 +278,8 @@ module tlb_rsp_port
   assign rsp_size = out_q.size;
   assign rsp_perm = out_q.perm;
   assign rsp_status = out_q.status;
+
+  // a lookup holds its credit from the edge after its grant, so held_q covers the bank results on their way here
+  assign busy = hit_q | miss_q | out_valid_q | (count_q != 3'd0) | (held_q != 3'd0) | (reserved_q != 4'd0) | (remaining_q != 4'd0);
 
 endmodule

@@ -222,6 +222,7 @@ module tlb_walk
   logic fill_load;
 
   logic any_active;
+  logic status_busy;
 
   assign any_active = |walker_active;
 
@@ -235,7 +236,7 @@ module tlb_walk
 
   tlb_clock_gate u_rsp_gate (
     .clk(clk),
-    .enable(rst | merge_valid | any_active | engine_busy | axi_busy | rsp_busy | vmid_busy | vmid_write | fill_pick_valid | fill_group_valid | fill_held),
+    .enable(rst | merge_valid | any_active | engine_busy | axi_busy | rsp_busy | vmid_busy | vmid_write | fill_pick_valid | fill_group_valid | fill_held | status_busy),
     .scan_en(scan_en),
     .gated_clk(clk_rsp)
   );
@@ -680,7 +681,7 @@ module tlb_walk
     localparam int FIRST = g * GROUP_SIZE;
     localparam int LAST = (FIRST + GROUP_SIZE < WALKERS) ? FIRST + GROUP_SIZE - 1 : WALKERS - 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_rsp) begin
       if (rst) begin
         group_active[g] <= 4'd0;
       end else begin
@@ -689,7 +690,7 @@ module tlb_walk
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_rsp) begin
     if (rst) begin
       walkers_active <= 6'd0;
       walk_events <= 1'b0;
@@ -700,6 +701,10 @@ module tlb_walk
       fault_events <= {2'b00, fault_event};
     end
   end
+
+  // the counts trail walker_active by two cycles and the event pulses clear a cycle after they rise,
+  // so the response gate stays open until both have settled
+  assign status_busy = (|group_active) | (walkers_active != 6'd0) | walk_events | fault_events[0];
 
   function automatic int active_count(input logic [GROUP_SIZE-1:0] bits);
     active_count = 0;

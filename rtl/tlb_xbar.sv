@@ -44,7 +44,8 @@ module tlb_xbar
   output tlb_entry_t [BANKS-1:0] grant_entry,
   output logic [BANKS-1:0][RID_W-1:0] grant_rid,
   output logic [BANKS-1:0][TYPE_W-1:0] grant_type,
-  output logic [BANKS-1:0][PORT_W-1:0] grant_port
+  output logic [BANKS-1:0][PORT_W-1:0] grant_port,
+  output logic busy
 );
 
   logic init_active_q;
@@ -334,5 +335,8 @@ module tlb_xbar
   assign grant_rid = grant_rid_q;
   assign grant_type = grant_type_q;
   assign grant_port = grant_port_q;
+
+  // every lookup in flight holds a miss credit until its hit or its dequeue, so the credits cover the bank results
+  assign busy = init_active_q | sweep_active_q | (|sweep_finish_q) | (|miss_credits_q) | (|grant_fill_q) | (|grant_init_q);
 
 endmodule

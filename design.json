@@ -87,7 +87,8 @@
       "+test=backpressure +seed=9",
       "+test=resets_core +seed=13 +ring_ns=7.3",
       "+test=resets_ring +seed=17 +ring_ns=13.7",
-      "+test=ring +seed=19"
+      "+test=ring +seed=19",
+      "+test=wake +seed=23"
     ]
   },
   "spec": "doc/interface.rst",

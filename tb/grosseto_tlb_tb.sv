@@ -739,6 +739,7 @@ module grosseto_tlb_tb;
       "resets_core": test_resets_core();
       "resets_ring": test_resets_ring();
       "ring": test_ring();
+      "wake": test_wake();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_quiet();

@@ -167,6 +167,7 @@ module tlb_axi_hub (
         reads_total++;
         reads_outstanding++;
         if (reads_outstanding > reads_outstanding_max) reads_outstanding_max = reads_outstanding;
+        reads_of_walker[arid]++;
         if (reads_of_word.exists(word)) reads_of_word[word]++;
         else reads_of_word[word] = 1;
         if (page == read_watch_page) read_watch_edge = edge_count + 1;

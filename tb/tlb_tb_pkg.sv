@@ -74,6 +74,7 @@ package tlb_tb_pkg;
   int reads_outstanding = 0;
   int reads_outstanding_max = 0;
   int reads_of_word [longint];
+  int reads_of_walker [64];
   longint read_watch_page = -1;
   longint read_watch_edge = -1;
   longint beat_watch_word = -1;

@@ -270,6 +270,80 @@ task automatic test_merge_storm();
   end
   wait_quiet(40000);
   rsp_ready_percent[1] = 100;
+
+  held_join_case(7, region);
+endtask
+
+// Fills are off and port 0 takes no responses. Twelve filler walks on port 0 fill its response queue
+// and the hold and send registers of the walk response path, with two to spare, so the 44 later walks
+// on port 0 keep their returned leaves in walkers 12 to 55. A second miss on each of those pages, from
+// the other ports, must join its walker, so every leaf is read exactly once.
+task automatic held_join_case(int vmid, logic [26:0] region);
+  logic [35:0] fillers [12];
+  logic [35:0] pages [44];
+  int reads_before;
+  int guard;
+  longint word;
+  wait_quiet();
+  watchdog_cycles = edge_count + 20000;
+  ring_configure(8'h01, 16'h0001);
+  for (int i = 0; i < 12; i++) begin
+    fillers[i] = page_of(region + 27'(i % 8), 200 + i);
+    map4k(vmid, fillers[i]);
+  end
+  for (int i = 0; i < 44; i++) begin
+    pages[i] = page_of(region + 27'(i % 8), 220 + i);
+    map4k(vmid, pages[i]);
+  end
+  latency_min = 400;
+  latency_max = 400;
+  clear_read_counts();
+  for (int i = 0; i < 64; i++) reads_of_walker[i] = 0;
+  rsp_ready_percent[0] = 0;
+
+  // the fillers take the lowest walkers and return first
+  foreach (fillers[i]) send(0, vmid, fillers[i]);
+  guard = 0;
+  while (reads_outstanding < 12 && guard < 400) begin
+    tick();
+    guard++;
+  end
+  foreach (pages[i]) send(0, vmid, pages[i]);
+  guard = 0;
+  while (reads_outstanding < WALKERS && guard < 400) begin
+    tick();
+    guard++;
+  end
+  if (reads_outstanding != WALKERS) fail($sformatf("held join case: %0d of %0d walkers started", reads_outstanding, WALKERS));
+  for (int i = 0; i < WALKERS; i++) begin
+    if (reads_of_walker[i] == 0) fail($sformatf("held join case: walker %0d made no table read", i));
+  end
+
+  // every leaf has returned, and no walk can answer on port 0
+  guard = 0;
+  while (reads_outstanding > 0 && guard < 2000) begin
+    tick();
+    guard++;
+  end
+  tick(40);
+  reads_before = reads_total;
+  foreach (pages[i]) send(1 + i % 3, vmid, pages[i]);
+  tick(300);
+  if (reads_total != reads_before) begin
+    fail($sformatf("held join case: second misses on walked pages made %0d table reads while their walkers held the leaves",
+                   reads_total - reads_before));
+  end
+  rsp_ready_percent[0] = 100;
+  wait_quiet();
+  foreach (pages[i]) begin
+    word = model.entry_word(vmid, pages[i], 3);
+    if (!reads_of_word.exists(word) || reads_of_word[word] != 1) begin
+      fail($sformatf("held join case: the leaf of %09h was read %0d times", pages[i], reads_of_word.exists(word) ? reads_of_word[word] : 0));
+    end
+  end
+  ring_configure(8'h01, 16'h0003);
+  latency_min = 20;
+  latency_max = 20;
 endtask
 
 // invalidates and rebinds under traffic
@@ -1563,3 +1637,329 @@ task automatic ctrl_walk_case(int vmid, int first_top, logic [15:0] start_ctrl, 
   ring_configure(8'h01, 16'h0003);
 endtask
 
+
+// traffic after a long idle, in which every root clock gate has closed
+
+longint wake_latency = 0;
+
+// no request, command, ring word or table read for cycles, with every port ready throughout
+task automatic long_idle(int cycles = 500);
+  int responses;
+  int reads;
+  wait_quiet();
+  responses = model.responses_total;
+  reads = reads_total;
+  expect_open_idle = 1;
+  tick(cycles);
+  expect_open_idle = 0;
+  if (model.responses_total != responses || reads_total != reads) fail("the block answered or read something in a long idle");
+endtask
+
+// requests in the first cycle after a long idle, each taken in that cycle; hits must answer in 6 cycles
+task automatic wake_requests(bit [3:0] ports, int vmid, logic [35:0] pages [4], bit [3:0] hits, int reads_expected,
+                             bit ready_low = 0);
+  int accepted;
+  int reads_start;
+  int count;
+  int responses;
+  long_idle();
+  accepted = model.accepted_since_reset;
+  reads_start = reads_total;
+  responses = model.responses_total;
+  model.latency_max = 0;
+  model.measure_latency = 1;
+  count = 0;
+  if (ready_low) rsp_ready_percent = '{100, 100, 100, 100};
+  for (int p = 0; p < 4; p++) begin
+    if (ports[p]) begin
+      send_expect(p, vmid, pages[p], ACCESS_READ, response_of(model.current(6'(vmid), pages[p]), ACCESS_READ));
+      count++;
+    end
+  end
+  tick();
+  if (model.accepted_since_reset - accepted != count) begin
+    fail($sformatf("%0d of %0d requests presented after a long idle were taken in their first cycle",
+                   model.accepted_since_reset - accepted, count));
+  end
+
+  // the walks take longer than 20 cycles, so only hits have answered by then
+  tick(20);
+  if (hits != 0) begin
+    if (model.responses_total - responses != $countones(ports & hits)) begin
+      fail($sformatf("%0d hits after a long idle answered within 20 cycles, expected %0d", model.responses_total - responses,
+                     $countones(ports & hits)));
+    end
+    if (model.latency_max != 6) fail($sformatf("a hit after a long idle answered after %0d cycles, expected 6", model.latency_max));
+    if (model.latency_max > wake_latency) wake_latency = model.latency_max;
+  end
+  wait_quiet();
+  model.measure_latency = 0;
+  if (reads_total - reads_start != reads_expected) begin
+    fail($sformatf("requests after a long idle made %0d table reads, expected %0d", reads_total - reads_start, reads_expected));
+  end
+endtask
+
+// a command in the first cycle after a long idle, taken in that cycle and acknowledged
+task automatic wake_command(int op, int vmid, logic [63:0] arg);
+  int accepted;
+  int acked;
+  long_idle();
+  accepted = commands_accepted;
+  acked = commands_acked;
+  command(op, vmid, arg, 0);
+  tick();
+  if (commands_accepted - accepted != 1) fail($sformatf("command %0d presented after a long idle was not taken in its first cycle", op));
+  wait_commands();
+  if (commands_acked - acked != 1) fail($sformatf("command %0d after a long idle was not acknowledged", op));
+endtask
+
+// snapshot registers after a long idle agree with the bench's counts
+task automatic wake_snapshots();
+  logic [15:0] earlier;
+  logic [15:0] later;
+  logic [15:0] hits;
+  logic [15:0] misses;
+  logic [15:0] faults;
+  logic [15:0] data;
+  wait_quiet();
+  wait_ring(20);
+  ring_read(8'h0d, earlier);
+  long_idle();
+  ring_read(8'h08, data);
+  if (data[0] !== 1'b1 || data[1] !== 1'b0 || data[13:8] !== 6'd0) fail($sformatf("STATUS reads %04h after a long idle", data));
+  ring_read(8'h0d, later);
+  if (later == earlier) fail("SNAPSHOTS did not advance over a long idle");
+  ring_read(8'h09, hits);
+  ring_read(8'h0a, misses);
+  ring_read(8'h0c, faults);
+  if (16'(hits + misses) !== 16'(model.accepted_since_reset)) begin
+    fail($sformatf("after a long idle HITS %0d and MISSES %0d do not add up to the %0d requests since the core reset", hits,
+                   misses, model.accepted_since_reset));
+  end
+  if (faults !== 16'(model.faults_since_reset)) begin
+    fail($sformatf("after a long idle FAULTS reads %0d, expected %0d", faults, model.faults_since_reset));
+  end
+endtask
+
+// a burst of misses on new pages, with every walk held long enough to count the walkers
+task automatic wake_walker_burst(int vmid, logic [26:0] region, int first, int count, int walkers_expected);
+  logic [35:0] vpn;
+  latency_min = 400;
+  latency_max = 400;
+  long_idle();
+  reads_outstanding_max = 0;
+  for (int i = 0; i < count; i++) begin
+    vpn = page_of(region + 27'(i % 8), first + i / 8);
+    map4k(vmid, vpn);
+    send(i % 4, vmid, vpn);
+  end
+  wait_quiet();
+  if (reads_outstanding_max != walkers_expected) begin
+    fail($sformatf("%0d misses after a long idle had %0d reads outstanding, expected %0d", count, reads_outstanding_max,
+                   walkers_expected));
+  end
+  latency_min = 20;
+  latency_max = 20;
+endtask
+
+// a command and a request on every port presented together, all taken in their first cycle
+task automatic wake_together(int vmid, logic [35:0] pages [4], int op, int command_vmid, logic [63:0] arg, string moment);
+  int accepted;
+  int commands_start;
+  accepted = model.accepted_since_reset;
+  commands_start = commands_accepted;
+  for (int p = 0; p < 4; p++) send(p, vmid, pages[p]);
+  command(op, command_vmid, arg, 0);
+  tick();
+  if (model.accepted_since_reset - accepted != 4 || commands_accepted - commands_start != 1) begin
+    fail($sformatf("a command and requests in the first cycle after %s were not taken at once", moment));
+  end
+  wait_commands();
+  wait_quiet();
+endtask
+
+// after a core reset: walk-cache pointers of every region, then the hit pages filled again
+task automatic rewarm(int vmid, logic [26:0] region, logic [35:0] pages [4]);
+  for (int r = 0; r < 8; r++) send(r % 4, vmid, page_of(region + 27'(r), 0));
+  wait_quiet();
+  for (int p = 0; p < 4; p++) send(p, vmid, pages[p]);
+  wait_quiet();
+endtask
+
+task automatic test_wake();
+  logic [26:0] region;
+  logic [26:0] far;
+  logic [35:0] hit_pages [4];
+  logic [35:0] miss_pages [4];
+  logic [35:0] vpn;
+  longint old_pages [$];
+  int next_page;
+  int reads;
+  int state;
+  longint latency;
+  logic [15:0] hits;
+  logic [15:0] data;
+  watchdog_cycles = 80000;
+  bind_vmid(40);
+  bind_vmid(41);
+  region = 27'h040_4000;
+  far = 27'h1c1_0040;
+  latency_min = 20;
+  latency_max = 20;
+  warm_regions(40, region, 8, 64);
+  map4k(40, page_of(far, 3));
+  send(3, 40, page_of(far, 3));
+
+  // one filled page per port, each in a bank of its own
+  for (int p = 0; p < 4; p++) begin
+    hit_pages[p] = page_of(region + 27'(p), 16 + 2 * p);
+    hot_pages[40].push_back(hit_pages[p]);
+    send(p, 40, hit_pages[p]);
+  end
+  next_page = 16;
+
+  // a hit and then a miss on each port in turn
+  for (int p = 0; p < 4; p++) begin
+    wake_requests(4'(1 << p), 40, hit_pages, 4'hf, 0);
+    miss_pages[p] = page_of(region + 27'(p + 4), 8 * next_page + p);
+    next_page++;
+    map4k(40, miss_pages[p]);
+    wake_requests(4'(1 << p), 40, miss_pages, 4'h0, 1);
+  end
+
+  // all four ports at once: hits, misses, then two of each, every request on a bank of its own
+  wake_requests(4'hf, 40, hit_pages, 4'hf, 0);
+  for (int p = 0; p < 4; p++) begin
+    miss_pages[p] = page_of(region + 27'(2 * p), 8 * next_page + 2 * p + 1);
+    map4k(40, miss_pages[p]);
+  end
+  next_page++;
+  wake_requests(4'hf, 40, miss_pages, 4'h0, 4);
+  for (int p = 0; p < 4; p++) begin
+    if (p % 2 == 1) begin
+      miss_pages[p] = page_of(region + 27'(2 * p), 8 * next_page + p);
+      map4k(40, miss_pages[p]);
+    end else begin
+      miss_pages[p] = hit_pages[p];
+    end
+  end
+  next_page++;
+  wake_requests(4'hf, 40, miss_pages, 4'b0101, 2);
+
+  // response ready low through the idle, high in the cycle of the requests
+  rsp_ready_percent = '{0, 0, 0, 0};
+  wake_requests(4'hf, 40, hit_pages, 4'hf, 0, 1);
+  rsp_ready_percent = '{0, 0, 0, 0};
+  long_idle();
+  for (int p = 0; p < 4; p++) send(p, 40, hit_pages[p]);
+  tick(12);
+  rsp_ready_percent = '{100, 100, 100, 100};
+  wait_quiet();
+
+  // ring accesses after a long idle
+  wake_snapshots();
+  long_idle();
+  ring_expect(8'h00, 16'h7410);
+  ring_expect(8'h01, 16'h0003);
+  ring_expect(8'h02, 16'(WALKERS));
+  wait_ring(20);
+  ring_read(8'h09, hits);
+  wake_requests(4'h1, 40, hit_pages, 4'hf, 0);
+  wait_ring(20);
+  ring_read(8'h09, data);
+  if (16'(data - hits) !== 16'd1) fail($sformatf("HITS went from %0d to %0d over one hit after a long idle", hits, data));
+
+  // CTRL written after a long idle and used by the first walk after the next one
+  long_idle();
+  ring_configure(8'h01, 16'h0001);
+  ring_expect(8'h01, 16'h0001);
+  for (int round = 0; round < 2; round++) begin
+    miss_pages[0] = page_of(region + 27'(3), 8 * next_page);
+    if (round == 0) map4k(40, miss_pages[0]);
+    wake_requests(4'h1, 40, miss_pages, 4'h0, 1);
+  end
+  next_page++;
+  long_idle();
+  ring_configure(8'h01, 16'h0003);
+
+  // WALKER_LIMIT written after a long idle, then every walker after the limit is lifted
+  long_idle();
+  ring_configure(8'h02, 16'd16);
+  ring_expect(8'h02, 16'd16);
+  wake_walker_burst(40, region, 400, 40, 16);
+  long_idle();
+  ring_configure(8'h02, 16'd0);
+  wake_walker_burst(40, region, 410, WALKERS + 4, WALKERS);
+  ring_configure(8'h02, 16'(WALKERS));
+
+  // each command kind after a long idle, with the new translation afterwards
+  map4k(40, hit_pages[0], 1, 1, 50);
+  model.refresh();
+  wake_command(CMD_INV_VA, 40, 64'(hit_pages[0]));
+  probe_expect(1, 40, hit_pages[0], expect_ok(leaf_ppn(40, hit_pages[0], 50), 0, 1, 1), reads);
+  if (reads != 4) fail($sformatf("after INV_VA following a long idle the page made %0d table reads, expected 4", reads));
+
+  for (int p = 0; p < 4; p++) map4k(40, hit_pages[p], 1, 1, 51);
+  model.refresh();
+  wake_command(CMD_INV_VMID, 40, 64'h0);
+  for (int p = 0; p < 4; p++) send_expect(p, 40, hit_pages[p], ACCESS_READ, expect_ok(leaf_ppn(40, hit_pages[p], 51), 0, 1, 1));
+  wait_quiet();
+
+  for (int p = 0; p < 4; p++) map4k(40, hit_pages[p], 1, 1, 52);
+  model.refresh();
+  wake_command(CMD_INV_ALL, 0, 64'h0);
+  for (int p = 0; p < 4; p++) send_expect(p, 40, hit_pages[p], ACCESS_READ, expect_ok(leaf_ppn(40, hit_pages[p], 52), 0, 1, 1));
+  wait_quiet();
+
+  note_pages(41, old_pages);
+  vpn = page_of(far, 7);
+  model.plan_vmid(41, 0, 4'h9, 3'h6);
+  map4k(41, vpn, 1, 1, 53);
+  wake_command(CMD_REBIND, 41, rebind_arg(41));
+  release_pages(old_pages);
+  probe_expect(2, 41, vpn, expect_ok(leaf_ppn(41, vpn, 53), 0, 1, 1), reads);
+  if (reads != 4) fail($sformatf("a walk after REBIND following a long idle made %0d table reads, expected 4", reads));
+
+  // a command and a request on every port in the same first cycle
+  long_idle();
+  wake_together(40, hit_pages, CMD_INV_VA, 41, 64'(vpn), "a long idle");
+
+  // core reset after a long idle, with a command and requests in the first cycle after it
+  long_idle();
+  reset_with_first_cycle(16, 40);
+  wait_quiet();
+  probe(3, 40, page_of(far, 3), reads, latency);
+  if (reads != 4) fail($sformatf("a page filled before the core reset made %0d table reads after it, expected 4", reads));
+  rewarm(40, region, hit_pages);
+  wake_requests(4'hf, 40, hit_pages, 4'hf, 0);
+  wake_walker_burst(40, region, 420, WALKERS + 4, WALKERS);
+
+  // ring reset after a long idle: the ports stay open, and the core takes the reset configuration
+  ring_configure(8'h01, 16'h0001);
+  ring_configure(8'h02, 16'd16);
+  long_idle();
+  expect_open_idle = 1;
+  ring_reset(8);
+  while (!ring_reset_low) tick();
+  while (ring_reset_low) tick();
+  expect_open_idle = 0;
+  wake_together(40, hit_pages, CMD_INV_VA, 40, 64'(hit_pages[1]), "a ring reset");
+  wait_ring(14);
+  ring_expect(8'h01, 16'h0003);
+  ring_expect(8'h02, 16'(WALKERS));
+  vpn = page_of(region + 27'(5), 8 * next_page);
+  next_page++;
+  map4k(40, vpn);
+  ctrl_probe(40, vpn, state);
+  if (state != CTRL_BOTH_ON) fail("the core did not take the reset CTRL after a ring reset that followed a long idle");
+  wake_walker_burst(40, region, 430, WALKERS + 4, WALKERS);
+
+  // both resets together after a long idle
+  long_idle();
+  ring_reset(8);
+  reset_with_first_cycle(16, 40);
+  wait_quiet();
+  rewarm(40, region, hit_pages);
+  wake_requests(4'hf, 40, hit_pages, 4'hf, 0);
+  figure_int("wake_hit_latency_cycles", wake_latency);
+endtask

@@ -21,46 +21,35 @@ TB_RUNS = \
   "+test=backpressure +seed=9" \
   "+test=resets_core +seed=13 +ring_ns=7.3" \
   "+test=resets_ring +seed=17 +ring_ns=13.7" \
-  "+test=ring +seed=19"
+  "+test=ring +seed=19" \
+  "+test=wake +seed=23"
 
-TB_VERILATOR = verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
-  --x-assign unique --x-initial unique -Itb --top-module $(TB_TOP)
-TB_BIN = $(TB_DIR)/verilator/$(TB_TOP)
+TB_SIM = poppy sim -I tb --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) --threads 4
 
-.PHONY: bench bench-build bench-four-state bench-reset-x
+.PHONY: bench bench-four-state bench-reset-x
 
-$(TB_BIN): $(TB_RTL) $(TB_CELLS) $(TB_FILES) $(TB_INCLUDES)
-	@mkdir -p $(TB_DIR)
-	$(TB_VERILATOR) -Mdir $(TB_DIR)/verilator -o $(TB_TOP) $(TB_RTL) $(TB_CELLS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1; }
-
-bench-build: $(TB_BIN)
-
-# every run from a random start state; a run fails unless its last line before the simulator's own report is BENCH PASS
-bench: $(TB_BIN)
-	@mkdir -p $(TB_DIR)/logs
+# $(call bench_runs,simulator options,log folder): every run of TB_RUNS; a run fails unless the simulator
+# exits 0 and the bench's last line is BENCH PASS
+define bench_runs
+	@mkdir -p $(2)
 	@status=0; for run in $(TB_RUNS); do \
 	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
 	  start=$$(date +%s.%N); \
-	  $(TB_BIN) $$run +verilator+rand+reset+2 +verilator+seed+$(TB_SEED) $(TB_PERIOD) > $(TB_DIR)/logs/$$name.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(sed '/^- .*Verilog \$$finish/,$$d; /^- S i m u l a t i o n/,$$d' $(TB_DIR)/logs/$$name.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_DIR)/logs/$$name.log; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-45s %s %6.2f s\n' "$$name" $$verdict $$(echo "$$end - $$start" | bc); \
-	  grep '^FIGURE' $(TB_DIR)/logs/$$name.log | sed 's/^/    /'; \
-	done; exit $$status
-
-# the same runs in four states
-bench-four-state:
-	@mkdir -p $(TB_DIR)/poppy
-	@status=0; for run in $(TB_RUNS); do \
-	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
-	  poppy sim -I tb --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) \
-	    $(TB_RTL) $(TB_CELLS) $(TB_FILES) $$run $(TB_PERIOD) > $(TB_DIR)/poppy/$$name.log 2>&1; \
-	  rc=$$?; last=$$(grep -v '^poppy: ' $(TB_DIR)/poppy/$$name.log | tail -n 1); \
+	  $(TB_SIM) $(1) $(TB_RTL) $(TB_CELLS) $(TB_FILES) $$run $(TB_PERIOD) > $(2)/$$name.log 2>&1; \
+	  rc=$$?; end=$$(date +%s.%N); \
+	  last=$$(grep -v '^poppy: ' $(2)/$$name.log | tail -n 1); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-45s %s\n' "$$name" $$verdict; \
+	  printf '%-45s %s %6.2f s\n' "$$name" $$verdict $$(echo "$$end - $$start" | bc); \
+	  grep '^FIGURE' $(2)/$$name.log | sed 's/^/    /'; \
 	done; exit $$status
+endef
+
+# every run with the block's registers and memories drawn at random at the start, then in four states
+bench:
+	$(call bench_runs,--two-state=random:$(TB_SEED) --two-state-module grosseto_tlb,$(TB_DIR)/logs)
+
+bench-four-state:
+	$(call bench_runs,,$(TB_DIR)/poppy)
 
 # four-state reset check: no control output is unknown once reset has reached the core
 bench-reset-x:

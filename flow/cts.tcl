@@ -160,6 +160,8 @@ proc input_iterm {inst} {
 
 set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set late_limit 20.0
+# a move adds a load to the parent net, and parents past a dozen loads slowed whole bank branches
+set parent_fanout_limit 12
 set early_limit 12.0
 set balanced 0
 foreach round {1 2} {
@@ -179,6 +181,8 @@ foreach round {1 2} {
     if {$offset > $late_limit} {
       set parent [[$feed getFirstOutput] getInst]
       if {![string match BUF* [[$parent getMaster] getName]]} continue
+      set parent_net [[$parent findITerm A] getNet]
+      if {[llength [$parent_net getITerms]] > $parent_fanout_limit} continue
       $input disconnect
       $input connect [[$parent findITerm A] getNet]
       incr moved
@@ -223,14 +227,15 @@ set_dont_touch $tree_cells
 # setup in the functional mode only: with the enable free, its paths to the root gates
 # would be timed at the functional period, and shift runs at 10 ns
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 unset_case_analysis [get_ports scan_en]
 
 # hold at both corners, with the enable free for the shift hops, then as the functional mode times it;
-# the fakeram inputs ask for about 50 ps of hold
-repair_timing -hold -hold_margin 5
+# the fakeram inputs ask for about 50 ps of hold. Hold buffers may not take setup below the 30 ps kept
+# for the kit update, because without that bound they sat on the walk-cache address paths and left 14 ps.
+repair_timing -hold -hold_margin 5 -setup_margin 30
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 30
 unset_case_analysis [get_ports scan_en]
 unset_dont_touch $tree_cells
 detailed_placement

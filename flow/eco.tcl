@@ -53,11 +53,11 @@ set_dont_touch $tree_cells
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 30
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -setup_margin 30
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -setup_margin 30
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement

@@ -15,10 +15,10 @@ repair_design
 
 detailed_placement
 
-# setup repair on the legal placement
+# setup repair on the legal placement, to the 30 ps that the kit update needs
 estimate_parasitics -placement
 flow_hook repair_timing
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 detailed_placement
 improve_placement
 check_placement

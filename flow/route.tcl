@@ -39,13 +39,14 @@ set_dont_touch $tree_cells
 global_route -start_incremental
 repair_design
 
-# the margins cover what extraction moves from the global routes, seen up to 13 ps in setup and 12 ps in hold
+# the margins cover what extraction moves from the global routes, seen up to 13 ps in setup and 12 ps in hold,
+# on top of the 30 ps of setup kept for the kit update
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 40
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -allow_congestion

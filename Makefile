@@ -157,3 +157,4 @@ signoff: $(FLOW_DIR)/final.odb
 .PHONY: model
 model:
 	model/run.sh build/model
+include eco/eco.mk

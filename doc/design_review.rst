@@ -1,7 +1,7 @@
 Grosseto-TLB design review
 ==========================
 
-Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan, rows R13 to R16 from a second review of the plan, and R17 from the idle-power report of run r16. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
+Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan, rows R13 to R16 from a second review of the plan, R17 from the idle-power report of run r16, and R18 and R19 from a review of that change by a reviewer who had no part in it. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,13 @@ Each row is a case that was worked through the plan as first written and broke i
      - serious, because the idle limit is a target of the specification
      - Root gates for the crossbar and response ports, for the miss arbiter and for the configuration copy, and the walker count and event registers moved behind the AXI and response gate (Grosseto-TLB plan, Clocking). The command fields load only at acceptance, so ``cmd_ack_tag`` holds the accepted tag (Grosseto-TLB interface, Command port).
      - wake run: a request on each port, every command kind, ring reads, writes and snapshots in the first cycle after 500 idle cycles, and a reset of each domain after an idle. Idle power on the routed layout (own script, README table).
+   * - R18
+     - Review of R17's gates. The first layout of the changed RTL, with the flow of r16, gives 139.6 ps of core-domain skew at SS against the specification's 60 ps. Bank 2's late flops hang on a fine gate that the leaf balance could not move, behind parents that the balance had loaded with up to 40 leaves.
+     - serious, because the skew target is the specification's
+     - The leaf balance moves a leaf up only where the parent net has at most 12 loads (Grosseto-TLB plan, Clocking; ``flow/cts.tcl``).
+     - r18: 52.7 ps at SS and 31.5 ps at FF (own skew script), and the release run.
+   * - R19
+     - Review of R17's gates. The plan's row for the configuration gate named only a load request not yet acknowledged, while the enable also opens for the acknowledge's fall after the ring drops its request, so an assertion written from the plan would flag that edge.
+     - minor, because the function is right and only the plan was incomplete
+     - The plan's row names every load handshake step.
+     - None needed beyond the bench's ring and resets runs, which pass.

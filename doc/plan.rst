@@ -467,7 +467,7 @@ Root clock gates stand together in a small fence at the clock root, just below t
      - A registered bank miss, a miss queued, the output register full, or a dequeue pulse not yet cleared
    * - Configuration (``u_core_cfg.u_cfg_gate``)
      - Core configuration copy, status counters and snapshot sender
-     - A synchronised load request not yet acknowledged, a snapshot handshake step due, the hold-off after reset counting, or an event count not zero
+     - A load handshake step due (the synchronised load request differs from the acknowledge), a snapshot handshake step due, the hold-off after reset counting, or an event count not zero
 
 A walker group's gate opens one cycle ahead of the allocation, from the registered valid of the merge input, because an enable computed from the merge result would be timed against the early clock at the root (see R6 in Grosseto-TLB design review). Every root gate enable starts at a register for the same reason. Synthesis adds fine gates on register enables inside every branch.
 

@@ -15,3 +15,5 @@ r13,096b5f8 with port regions,56,placed,73705,not measured,38818,310.23 x 206.82
 r14,65b2ef4,56,placed,74142,not measured,38935,313.47 x 208.82,0.620,not measured,-21.6,-21.6,not run,not run,not run,r12_walkers_56_closure.rst
 r15,65b2ef4,56,routed and sign-off run,74142,not measured,39726,313.47 x 208.98,0.630,not measured,28.0,0.0,-0.0003,0,0,r15_first_signoff.rst
 r16,65b2ef4,56,routed and sign-off run,74142,99430,40019,313.47 x 208.98,0.640,7.2,9.6,0.0,9.8,0,0,r16_signoff_frozen.rst
+r17,65b2ef4,56,power reports of r16 read,74142,99430,40019,313.47 x 208.98,0.640,7.2,9.6,0.0,9.8,0,0,r17_power_measurement.rst
+r18,d8fddc8,56,routed and sign-off run,74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r18_root_gates_and_margins.rst

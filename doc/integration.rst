@@ -146,7 +146,7 @@ The block is handed over twice: the frozen block, signed off with the kit as ins
      - ``grosseto_tlb_func.sdc``, ``grosseto_tlb_shift.sdc``
      - Each mode's constraints, read on the routed database at SS and FF and written back as plain SDC.
 
-The frozen block's views take the kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The ECO database's views must be extracted at the raised capacitance, so ``make views-eco`` fails unless ``ECO_RC_RULES`` names the rules file of the kit update. ``VIEWS_THREADS`` (default 4) sets the threads of each session. The sessions' logs stand in ``logs/`` of the view folder.
+The frozen block's views take the kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The ECO database's views are extracted at the raised capacitance, with the rules file of the kit update (``build/kit_update/rcx_patterns.rules``, ``ECO_RC_RULES``). ``make views-eco`` fails where that file or the ECO database is missing, and never starts the ECO steps. ``VIEWS_THREADS`` (default 4) sets the threads of each session. The sessions' logs stand in ``logs/`` of the view folder.
 
 Corners
 ~~~~~~~

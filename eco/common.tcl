@@ -125,12 +125,12 @@ proc record_cells {} {
   return $cells
 }
 
-# legal placement in which only new and resized cells may move
-proc place_changed {before} {
+# legal placement in which only new and resized cells and the given ones may move
+proc place_changed {before {free {}}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $free} continue
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -210,28 +210,120 @@ proc repair_round {setup_margin} {
   unset_dont_touch $tree
 }
 
-# detailed route; nets under markers that are left lose their wires and are routed again
-proc route_touched {name} {
-  set report $::report_dir/${name}_drc.rpt
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set channel [open $report]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-    close $channel
-    puts "eco: routing attempt $attempt left markers on [llength $nets] nets"
-    if {![llength $nets] || $attempt == 3} break
-    foreach item $nets {
-      set net [$block findNet [string map {\\ ""} [string range $item 4 end]]]
-      if {$net eq "NULL" || $net eq ""} {
-        error "eco: no net [string range $item 4 end] in the design"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-      }
+# masters of the frozen layout, so that later steps know which cells the ECO placed or resized
+proc save_frozen_cells {cells} {
+  set channel [open $::eco_dir/frozen_cells.txt w]
+  dict for {name master} $cells {
+    puts $channel [list $name $master]
+  }
+  close $channel
+}
+
+proc read_frozen_cells {} {
+  set channel [open $::eco_dir/frozen_cells.txt]
+  set cells [dict create]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set cells {*}$line
+  }
+  close $channel
+  if {![dict size $cells]} {
+    error "eco: $::eco_dir/frozen_cells.txt holds no cell"
+  }
+  return $cells
+}
+
+# marker boxes of a router report as {layer x1 y1 x2 y2}
+proc read_markers {report} {
+  if {![file readable $report]} {
+    error "eco: the router wrote no report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {bbox = \(\s*([-0-9.]+), ([-0-9.]+)\s*\) - \(\s*([-0-9.]+), ([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+    lappend markers [list $layer $x1 $y1 $x2 $y2]
+  }
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "eco: $report holds markers without a box"
+  }
+  return $markers
+}
+
+proc near_markers {inst markers reach} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach marker $markers {
+    lassign $marker - x1 y1 x2 y2
+    if {[$box xMax] >= ($x1 - $reach) * $dbu && [$box xMin] <= ($x2 + $reach) * $dbu
+        && [$box yMax] >= ($y1 - $reach) * $dbu && [$box yMin] <= ($y2 + $reach) * $dbu} {
+      return 1
     }
   }
+  return 0
+}
+
+# Destroying the wires under a marker did not clear the end-of-line markers where the ECO had placed
+# a cell against a pin of an unchanged flop. Cells that the ECO placed or resized at a marker therefore
+# move away with padding on both sides, and every net with a pin near the marker is routed again.
+proc free_markers {markers padding} {
+  set frozen [read_frozen_cells]
+  set tree [tree_cells]
+  set cells_before [record_cells]
+  set nets_before [record_nets]
+  set moved {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {![near_markers $inst $markers 1.5]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    set name [$inst getName]
+    if {$name in $tree || [$inst getPlacementStatus] ne "PLACED" || ![near_markers $inst $markers 0.3]} continue
+    if {![dict exists $frozen $name] || [dict get $frozen $name] ne [$master getName]} {
+      lappend moved $inst
+    }
+  }
+  global_route -start_incremental
+  set names {}
+  if {[llength $moved]} {
+    set names [lmap inst $moved {$inst getName}]
+    set_placement_padding -instances $names -left $padding -right $padding
+    place_changed $cells_before $moved
+    set_placement_padding -instances $names -left 0 -right 0
+  }
+  set destroyed [destroy_touched $nets_before]
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength $moved] cells moved off [llength $markers] markers ([join $names {, }]), $destroyed nets to route again"
+}
+
+# detailed route until no marker is left
+proc route_touched {name} {
+  set report $::report_dir/${name}_drc.rpt
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set markers [read_markers $report]
+    puts "eco: routing attempt $attempt left [llength $markers] markers"
+    if {![llength $markers]} return
+    if {$attempt < 3} {
+      free_markers $markers $attempt
+    }
+  }
+  error "eco: [llength $markers] router markers are left, see $report"
 }
 
 proc worst_slack {side} {

@@ -2,14 +2,18 @@
 KIT_DIR ?= build/kit_update
 KIT_CAP_SCALE ?= 1.12
 KIT_TOP_METAL ?= 7
-KIT_FILES = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
+KIT_FILES = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/cells.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 KIT_CHECK = KIT_INSTALLED=$(PLATFORM_DIR) KIT_CAP_SCALE=$(KIT_CAP_SCALE) KIT_TOP_METAL=$(KIT_TOP_METAL) \
   sta -no_init -exit scripts/kit_update_check.tcl
 
 .PHONY: kit-update kit-update-check kit-update-selftest eco-swap eco-repair eco-route eco-finish eco-all \
-  eco-banned eco-banned-selftest eco-changes
+  eco-banned eco-banned-selftest eco-changes eco-router-check eco-router-check-selftest eco-equivalence \
+  eco-skew eco-vt-share eco-idle-power eco-scan-shift eco-checks
 
-$(KIT_FILES) &: scripts/kit_update.tcl
+# every step reruns when the hash of its inputs changes, as the layout stages do
+$(KIT_DIR)/kit.hash: FORCE
+	$(call input_hash,scripts/kit_update.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PLATFORM_DIR) $(KIT_CAP_SCALE) $(KIT_TOP_METAL))
+$(KIT_FILES) &: $(KIT_DIR)/kit.hash
 	tclsh scripts/kit_update.tcl $(PLATFORM_DIR) $(KIT_DIR) $(KIT_CAP_SCALE) $(KIT_TOP_METAL)
 
 kit-update: $(KIT_FILES)
@@ -47,32 +51,43 @@ ECO_COMMON = eco/common.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(wildca
 # run one ECO step: $(call eco_step,script,checkpoint)
 define eco_step
 	@mkdir -p $(ECO_DIR)/logs
-	$(ECO_ENV) /usr/bin/time -f "eco: $(2) wall %e s, peak %M kB" $(PNR) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }
+	@echo "$(ECO_ENV) $(PNR) $(1) > $(ECO_DIR)/logs/$(2).log"
+	@start=$$(date +%s); \
+	  $(ECO_ENV) $(PNR) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }; \
+	  echo "eco: $(2) wall $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/$(2).log
 	@grep -h "^eco:" $(ECO_DIR)/logs/$(2).log
 endef
 
-$(ECO_DIR)/replacements.txt: eco/replacements.tcl $(KIT_FILES)
-	@mkdir -p $(ECO_DIR)
+$(ECO_DIR)/replacements.hash: $(KIT_FILES) FORCE
+	$(call input_hash,eco/replacements.tcl $(KIT_FILES))
+$(ECO_DIR)/replacements.txt: $(ECO_DIR)/replacements.hash
 	tclsh eco/replacements.tcl $(KIT_DIR) $@
 
-$(ECO_DIR)/1_swapped.odb: $(FROZEN_DIR)/final.odb $(ECO_DIR)/replacements.txt eco/swap.tcl $(ECO_COMMON)
+$(ECO_DIR)/swap.hash: $(FROZEN_DIR)/final.odb $(ECO_DIR)/replacements.txt $(KIT_FILES) FORCE
+	$(call input_hash,$(FROZEN_DIR)/final.odb $(ECO_DIR)/replacements.txt eco/swap.tcl $(ECO_COMMON))
+$(ECO_DIR)/1_swapped.odb: $(ECO_DIR)/swap.hash
 	$(call eco_step,eco/swap.tcl,1_swapped)
 
-$(ECO_DIR)/2_repaired.odb: $(ECO_DIR)/1_swapped.odb eco/repair.tcl $(ECO_COMMON)
+$(ECO_DIR)/repair.hash: $(ECO_DIR)/1_swapped.odb $(KIT_FILES) FORCE
+	$(call input_hash,$(ECO_DIR)/1_swapped.odb eco/repair.tcl $(ECO_COMMON))
+$(ECO_DIR)/2_repaired.odb: $(ECO_DIR)/repair.hash
 	$(call eco_step,eco/repair.tcl,2_repaired)
 
-$(ECO_DIR)/3_routed.odb: $(ECO_DIR)/2_repaired.odb eco/route.tcl $(ECO_COMMON)
+$(ECO_DIR)/route.hash: $(ECO_DIR)/2_repaired.odb $(KIT_FILES) FORCE
+	$(call input_hash,$(ECO_DIR)/2_repaired.odb eco/route.tcl $(ECO_COMMON))
+$(ECO_DIR)/3_routed.odb: $(ECO_DIR)/route.hash
 	$(call eco_step,eco/route.tcl,3_routed)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/3_routed.odb eco/finish.tcl flow/gds_merge.py $(ECO_COMMON)
+$(ECO_DIR)/finish.hash: $(ECO_DIR)/3_routed.odb $(KIT_FILES) FORCE
+	$(call input_hash,$(ECO_DIR)/3_routed.odb eco/finish.tcl flow/gds_merge.py $(ECO_COMMON))
+$(ECO_DIR)/final.odb: $(ECO_DIR)/finish.hash
 	$(call eco_step,eco/finish.tcl,final)
 
 eco-swap: $(ECO_DIR)/1_swapped.odb
 eco-repair: $(ECO_DIR)/2_repaired.odb
 eco-route: $(ECO_DIR)/3_routed.odb
 eco-finish: $(ECO_DIR)/final.odb
-eco-all: eco-finish eco-banned eco-changes
+eco-all: eco-finish eco-router-check eco-banned eco-changes
 
 # no banned instance in the ECO layout; the frozen layout holds them, so its target must fail
 ECO_BANNED = BAN_LIST=$(KIT_DIR)/banned_cells.txt PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(THREADS) scripts/banned_cells.tcl
@@ -89,3 +104,53 @@ eco-banned-selftest: $(KIT_FILES)
 eco-changes: $(ECO_DIR)/final.odb scripts/eco_changes.tcl
 	tclsh scripts/eco_changes.tcl $(FROZEN_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco_changes.rpt
 	@cat $(ECO_DIR)/reports/eco_changes.rpt
+
+# the router's own check on the final database, and on a copy with one flop shifted, where it must fail
+ROUTER_CHECK = $(ECO_ENV) ROUTER_CHECK_DB=$(ECO_DIR)/final.odb $(PNR) eco/router_check.tcl
+eco-router-check: $(ECO_DIR)/final.odb
+	@$(ROUTER_CHECK) > $(ECO_DIR)/logs/router_check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL) ' $(ECO_DIR)/logs/router_check.log || tail -5 $(ECO_DIR)/logs/router_check.log; exit $$status
+
+eco-router-check-selftest: $(ECO_DIR)/final.odb
+	@ROUTER_CHECK_SHIFT=1 $(ROUTER_CHECK) > $(ECO_DIR)/logs/router_check_shifted.log 2>&1; code=$$?; \
+	  grep -E '^(router check:|pass|FAIL) ' $(ECO_DIR)/logs/router_check_shifted.log; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL  router check: [0-9]* markers' $(ECO_DIR)/logs/router_check_shifted.log; then \
+	    echo "pass  the check fails on the shifted flop"; else echo "FAIL  the check did not fail on the shifted flop"; exit 1; fi
+
+# The measurements of the frozen flow run on the ECO views. Each names its final database as made,
+# so that the layout flow's own rules never start on the ECO folder.
+ECO_MEASURE = $(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb FLOW_DIR=$(ECO_DIR)
+FROZEN_NETLIST = $(FROZEN_DIR)/synth/grosseto_tlb.v
+
+# the ECO netlist against the RTL, with the frozen synthesis's hints
+eco-equivalence: $(ECO_DIR)/final.odb
+	@test -s $(FROZEN_NETLIST) || { echo "eco-equivalence: no frozen netlist $(FROZEN_NETLIST)"; exit 1; }
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -o $(FROZEN_NETLIST) equivalence NETLIST=$(FROZEN_NETLIST) \
+	    EQ_NETLIST=$(ECO_DIR)/final.v EQ_DIR=build/eq_eco; status=$$?; \
+	  echo "eco-equivalence: $$(( $$(date +%s) - start )) s in all"; exit $$status
+
+eco-skew: $(ECO_DIR)/final.odb
+	@$(ECO_MEASURE) skew
+
+eco-vt-share: $(ECO_DIR)/final.odb
+	@$(ECO_MEASURE) vt-share
+
+eco-idle-power: $(ECO_DIR)/final.odb
+	@$(ECO_MEASURE) idle-power POWER_DIR=build/power_eco
+
+# the ECO swaps and repairs logic cells only, so the frozen chains stand
+eco-scan-shift: $(ECO_DIR)/final.odb
+	@$(ECO_MEASURE) scan-shift SCAN_CHAINS=$(FROZEN_DIR)/reports/scan_chains.txt SCAN_DIR=build/scan_eco
+
+# every own check on the ECO database; each runs even when one before it fails
+ECO_CHECKS = eco-router-check eco-banned eco-equivalence eco-skew eco-vt-share eco-idle-power eco-scan-shift eco-changes
+eco-checks: $(ECO_DIR)/final.odb
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; failed="$$failed $$step"; fi; \
+	  echo "eco check $$step: $$verdict, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
+	echo "ECO checks passed: $(ECO_CHECKS)"

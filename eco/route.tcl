@@ -14,7 +14,7 @@ report_slack routed
 
 # the routed wires of the repaired nets come out longer than their estimates, so repair goes round again
 # until setup keeps its margin
-set setup_target 10
+set setup_target 20
 for {set round 2} {$round <= 4} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [worst_slack max]

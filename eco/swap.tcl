@@ -25,6 +25,7 @@ close $channel
 
 remove_fillers
 set cells_before [record_cells]
+save_frozen_cells $cells_before
 set nets_before [record_nets]
 set tree [tree_cells]
 global_route -start_incremental
@@ -87,6 +88,6 @@ timed "legal placement" {
 puts "eco: [destroy_touched $nets_before] nets to route again"
 timed "routing" {
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/swap_drc.rpt -droute_end_iter 64 -verbose 1
+  route_touched swap
 }
 save_eco 1_swapped

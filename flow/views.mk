@@ -23,12 +23,13 @@ endef
 views: $(VIEWS_FILES)
 	@$(MAKE) --no-print-directory views-check
 
-# ECO database, extracted at the raised capacitance
+# ECO database as it stands, extracted at the raised capacitance of the kit update
 ECO_DIR ?= build/eco
-ECO_RC_RULES ?=
+ECO_RC_RULES ?= $(KIT_DIR)/rcx_patterns.rules
 views-eco:
-	@test -n "$(ECO_RC_RULES)" || { echo "views-eco: set ECO_RC_RULES to the extraction rules of the kit update"; exit 1; }
-	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_DIR) VIEWS_NAME=eco VIEWS_RC_RULES=$(ECO_RC_RULES)
+	@test -s $(ECO_RC_RULES) || { echo "views-eco: no extraction rules $(ECO_RC_RULES), see make kit-update"; exit 1; }
+	@test -s $(ECO_DIR)/final.odb || { echo "views-eco: no ECO database $(ECO_DIR)/final.odb"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb views VIEWS_SOURCE=$(ECO_DIR) VIEWS_NAME=eco VIEWS_RC_RULES=$(ECO_RC_RULES)
 
 # layout, netlist and parasitics
 $(VIEWS_BASE).gds: $(VIEWS_SOURCE)/final.odb

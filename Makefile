@@ -147,10 +147,27 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
+# The frozen block, then the ECO on its database with the kit update. Each sign-off run applies the release
+# bars and records its figures in runs/signoff.csv. The frozen block's own checks, the ECO layout and its own
+# checks run beside the frozen sign-off run, which leaves them room in memory, and the ECO's sign-off run after it.
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_LOGS = build/signoff_logs
+
 signoff: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/grosseto_tlb.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	( signoff run signoff/grosseto_tlb.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/frozen.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/frozen.status ) & \
+	$(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_LOGS)/frozen_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco-finish > $(SIGNOFF_LOGS)/eco_flow.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 || status=1; \
+	wait; \
+	grep -h -i -E '^(own checks|eco checks)' $(SIGNOFF_LOGS)/frozen_checks.log $(SIGNOFF_LOGS)/eco_checks.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/frozen.status)" = 0 ] || status=1; \
+	signoff run signoff/grosseto_tlb_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
+	$(MAKE) --no-print-directory views views-eco > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
 	exit $$status
 
 # protocol models, outside CI

@@ -25,7 +25,7 @@ In scan shift both clocks run at 10 ns. Both clocks must run while their resets 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Both are active low and synchronous to their own clock. Their minimum lengths, what each does alone and together, and when the ports open again are given in Grosseto-TLB interface (Clocks and resets).
+``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Both are active low and synchronous to their own clock. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. These minimum lengths, what each does alone and together, and when the ports open again are given in Grosseto-TLB interface (Clocks and resets).
 
 The memory hub must be reset by the same ``rst_n`` as the block, and its own reset latency must fit the one counted in the minimum length of ``rst_n``, so that no read issued before a core reset is answered after it. The ports stay closed after a core reset until the first configuration load has completed, so ``ring_rst_n`` must also be released for the core to open.
 
@@ -113,7 +113,12 @@ The specification's idle limit holds the standard-cell power with the clock runn
 Scan
 ----
 
-There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, with one ``scan_en`` for all of them. Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``ring_clk``. Shift runs at 100 MHz. ``scan_en`` must be low in functional operation. The SRAMs are not on the chains. The chain lengths are set by the scan stitch of the implementation and are given with the netlist.
+There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, with one ``scan_en`` for all of them, and the ECO database keeps them as they are. Chains 0 to 30 are clocked by ``clk`` and chain 31 by ``ring_clk``. Shift runs at 100 MHz. ``scan_en`` must be low in functional operation. The SRAMs are not on the chains. The chain lengths are set by the scan stitch of the implementation and are given with the netlist.
+
+The two databases
+-----------------
+
+The frozen block is signed off with the kit as installed. The ECO database is the same routed layout after the late kit update: every instance of a banned cell is swapped for a permitted cell of the same function or split into two, timing is repaired at 12% more wire capacitance on M1 to M7, and the touched nets are routed again. Outline, pins, pin order, macro placement, the clock tree, the scan chains, the clocks, the resets and the port budgets are the same in both, and the ECO netlist is proved equal to the RTL. The top must use the ECO database's views together with the updated kit.
 
 Hand-off views
 --------------

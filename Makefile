@@ -114,7 +114,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
 CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
 
-.PHONY: ci ci-function ci-layout signoff signoff-scripts
+.PHONY: ci ci-function ci-layout signoff signoff-scripts release
 
 ci-function:
 	signoff run signoff/grosseto_tlb.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
@@ -147,10 +147,10 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
-# The frozen block, then the ECO on its database with the kit update. Each sign-off run applies the release
-# bars and records its figures in runs/signoff.csv. The frozen block's own checks, the ECO layout and its own
-# checks run beside the frozen sign-off run, which leaves them room in memory, and the ECO's sign-off run after it.
-SIGNOFF_FLAGS ?= --release --record
+# The frozen block, then the ECO on its database with the kit update. Each sign-off run records its figures
+# in runs/signoff.csv. The frozen block's own checks, the ECO layout and its own checks run beside the frozen
+# sign-off run, which leaves them room in memory, and the ECO's sign-off run after it.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 
 signoff: $(FLOW_DIR)/final.odb
@@ -168,6 +168,17 @@ signoff: $(FLOW_DIR)/final.odb
 	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) --no-print-directory views views-eco > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
+	exit $$status
+
+# the release bars on both databases, against the figures that make signoff recorded and that are committed
+release: $(FLOW_DIR)/final.odb
+	@test -f build/eco/final.odb || { echo "release: no ECO database, run make signoff first"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	signoff run signoff/grosseto_tlb.toml --release > $(SIGNOFF_LOGS)/release_frozen.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/release_frozen.log; \
+	signoff run signoff/grosseto_tlb_eco.toml --release > $(SIGNOFF_LOGS)/release_eco.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/release_eco.log; \
 	exit $$status
 
 # protocol models, outside CI

@@ -1,7 +1,7 @@
 ECO for the late kit update on the frozen layout (r20)
 ======================================================
 
-r20 applies the late kit update by ECO to the frozen routed database of r18, which has the new root clock gates and 30 ps of setup margin in the flow. The update bans 93 library cells (every xp33 drive and every AOI or OAI cell with six or more inputs, in all three Vt) and raises wire capacitance 12% on M1 to M7. ``make eco-all`` ran the four ECO steps, the router check, the banned-cell count and the change table in 3 minutes at 4 threads, and ``make eco-checks`` ran the own checks on the result.
+r20 applies the late kit update by ECO to the frozen routed database, inside the ``make signoff`` run r19 on a clean checkout at d4a2676 (the frozen layout is that of r18). The figures below are from that run; the tables of markers compare it with a first pass on the r18 database. The update bans 93 library cells (every xp33 drive and every AOI or OAI cell with six or more inputs, in all three Vt) and raises wire capacitance 12% on M1 to M7. ``make eco-finish`` ran the four ECO steps in about 3 minutes, ``make eco-checks`` ran the own checks on the result in about 18 minutes, and the sign-off command then ran on ``signoff/grosseto_tlb_eco.toml`` with ``--record``.
 
 Banned cells and slack
 ----------------------
@@ -47,7 +47,7 @@ The raised capacitance alone took 24.2 ps of setup slack from the frozen layout 
    eco: frozen_raised: ss setup 15.4, ss hold 27.7, ff setup 168.4, ff hold 10.4 ps, tns max 0.0
    eco: swapped: ss setup -30.8, ss hold 28.0, ff setup 167.3, ff hold 8.7 ps, tns max -765.0
 
-Setup repair on the extracted wires, with 15 ps of margin and the clock tree held, cleared the 237 failing endpoints by resizing 146 cells (36 up, 9 down and 101 to another Vt). Hold repair then added 449 buffers with the scan enable free and 81 with it held at 0. After routing the worst setup slack is 11.4 ps at SS, above the route step's 10 ps target, so no second repair round was run.
+Setup repair on the extracted wires, with 15 ps of margin and the clock tree held, cleared the 237 failing endpoints by resizing 135 cells, and hold repair added 530 buffers (449 with the scan enable free and 81 with it held at 0). After routing the worst setup slack was 11.4 ps at SS, under the route step's target of 20 ps, so a second round repaired with 25 ps of margin (207 cells resized, 43 added), routed 211 nets again and ended at 24.9 ps.
 
 Router markers
 --------------
@@ -81,16 +81,16 @@ The route of each ECO step now reads the marker boxes from the router's report. 
      - 0 (1 attempt)
    * - Route step
      - 132 s
-     - 16 s
+     - 28 s (two repair rounds)
    * - Router check on the final database
      - 2 markers on M2
      - 0
-   * - Setup WNS at SS, final
+   * - Setup WNS at SS, final (flow's extraction)
      - 23.5 ps (second round)
-     - 11.4 ps
-   * - Hold WNS at FF, final
+     - 24.9 ps (second round)
+   * - Hold WNS at FF, final (flow's extraction)
      - 10.6 ps
-     - 10.7 ps
+     - 10.4 ps
 
 ``make eco-router-check`` runs the router's own check on the final database, with fill, in 6 s. It fails on the first-pass database, and ``make eco-router-check-selftest`` shifts one routed flop by two sites and sees the check fail with 35 markers on M1 to M3.
 
@@ -110,36 +110,36 @@ Own checks
      - 6 s
    * - Banned instances
      - 0 of 93 banned cells
-     - 13 s
+     - 17 s
    * - Equivalence of the ECO netlist with the RTL (frozen synthesis hints)
-     - equivalent, 2.6 GB
-     - 33 s
+     - equivalent, 2.5 GB
+     - 38 s
    * - Clock skew at SS / FF (raised-capacitance SPEF, 20,750 sinks)
-     - 50.0 / 34.7 ps (limit 60 ps)
-     - 203 s
+     - 50.0 / 35.1 ps (limit 60 ps)
+     - 206 s
    * - SLVT share
-     - 8.3% (limit 28%)
-     - 14 s
+     - 8.4% of 101,286 cells (limit 28%)
+     - 16 s
    * - Idle against workload power (TT, standard cells)
-     - 1.039 against 24.653 mW, 4.2% (limit 15%)
-     - 696 s
+     - 1.041 against 24.664 mW, 4.2% (limit 15%)
+     - 734 s
    * - Scan shift through every chain (frozen chain list)
      - 32 chains, 20,856 flops, pass
-     - 7 s
+     - 10 s
 
-Every pin of the netlist was annotated in both power runs. In the idle window 1 of the 21 root gates and 24 of the 2,413 fine gates are open, and the clock buffers draw 0.746 mW. The hand-off views of the ECO database (``make views-eco``, extracted with the rules of the kit update) pass their check, with a minimum ``clk`` period of 857.6 ps in the SS model against the 869.6 ps clock.
+Every pin of the netlist was annotated in both power runs. The hand-off views of the ECO database (``make views-eco``, extracted with the rules of the kit update) pass their check, with a minimum ``clk`` period of 857.6 ps in the SS model against the 869.6 ps clock.
 
 Changes against the frozen layout
 ---------------------------------
 
-Fill and taps left out, the frozen layout holds 97,973 instances and the ECO layout 101,328. The ECO added 3,355 instances, removed none and resized 30,995, of which 6,312 also moved. The added cells are the first halves of the splits (1,885 OR3, 652 AND3, 202 AND2, 65 OA331, 15 AO331, 5 OR2 and 1 OA332) and the 530 hold buffers (HB1). The resized count holds every swap, the second half of every split and the cells that repair resized. The largest families are OAI22 (13,767), INV (5,791), NOR2 (3,768) and OAI322 (1,376). Cell area grew from 39,967 to 40,439 um2 at 64% utilization. The full table is ``build/eco/reports/eco_changes.rpt`` (``make eco-changes``).
+Fill and taps left out, the ECO added 3,398 instances, removed none and resized 31,154, of which 6,328 also moved. The added cells are the first halves of the splits (1,885 OR3, 652 AND3, 202 AND2, 65 OA331, 15 AO331, 5 OR2 and 1 OA332) and 573 hold buffers (HB1). The resized count holds every swap, the second half of every split and the cells that repair resized. The largest families are OAI22 (13,771), INV (5,835), NOR2 (3,771), OAI322 (1,376), OAI21 (1,082) and NAND2 (1,033). The full table is ``build/eco/reports/eco_changes.rpt`` (``make eco-changes``).
 
 Run times
 ---------
 
-At 4 threads ``make eco-all`` took 3 minutes 11 s from the frozen database. The swap step took 59 s (40 s of routing), repair 19 s, routing 16 s and the final views 29 s. The steps rerun on a change of the hash of their inputs, so a second ``make eco-all`` after touching every script reran no step. ``make eco-checks`` took about 22 minutes, most of it in the two gate-level power runs, and ``make views-eco`` 37 s.
+In r19, at 8 threads beside the frozen block's sign-off run, the swap step took 79 s (54 s of routing), repair 23 s, routing with its second round 28 s and the final views 30 s. The steps rerun on a change of the hash of their inputs, so that a second ``make eco-all`` after touching every script reran no step (seen on the r18 database). ``make eco-checks`` took about 18 minutes, most of it in the two gate-level power runs.
 
-Not run
--------
+Sign-off
+--------
 
-The sign-off command was not run on the ECO database (``signoff/grosseto_tlb_eco.toml``). The setup slack of 11.4 ps is taken from the flow's extraction. On the frozen layout the sign-off extraction read setup 9 ps worse than the flow, which would leave about 2 ps here.
+@@ECO_SIGNOFF@@

@@ -11,6 +11,7 @@ grosseto_tlb,bench_miss_interval_limit16_cycles,27.405
 grosseto_tlb,bench_reset_read_offsets_covered,7
 grosseto_tlb,bench_storm_reads_few_pages,4
 grosseto_tlb,bench_storm_reads_many_pages,63
+grosseto_tlb,bench_wake_hit_latency_cycles,6
 grosseto_tlb,bench_walk_occupancy_cycles,415.342
 grosseto_tlb,bench_walkers,56
 grosseto_tlb,bench_workload_cycles,6000
@@ -18,17 +19,51 @@ grosseto_tlb,bench_workload_from_ns,5886.27
 grosseto_tlb,bench_workload_reads_per_cycle,0.103
 grosseto_tlb,bench_workload_responses_per_cycle,2.756
 grosseto_tlb,bench_workload_to_ns,11100.3
-grosseto_tlb,cell_area_um2,14237.5
+grosseto_tlb,cell_area_um2,14185.3
 grosseto_tlb,core_area_um2,62828.6
 grosseto_tlb,die_area_um2,65509
 grosseto_tlb,excepted_endpoints,404
 grosseto_tlb,exceptions,10
-grosseto_tlb,hold_slack_ns,0.00982
+grosseto_tlb,hold_slack_ns,0.009902
 grosseto_tlb,max_delays_ns,10.869
 grosseto_tlb,period_ns,0.869
-grosseto_tlb,power_mw,189.815
-grosseto_tlb,setup_slack_ns,0.009559
-grosseto_tlb,synth_cells,74100
-grosseto_tlb,timed_endpoints,94900
+grosseto_tlb,power_mw,190.567
+grosseto_tlb,setup_slack_ns,0.039924
+grosseto_tlb,synth_cells,73989
+grosseto_tlb,timed_endpoints,94906
 grosseto_tlb,walk_occupancy_cycles,415.352
-grosseto_tlb,wire_length_um,1.07113e+06
+grosseto_tlb,wire_length_um,1.05477e+06
+grosseto_tlb_eco,bench_hit_latency_cycles,6
+grosseto_tlb_eco,bench_hit_latency_stream_cycles,6
+grosseto_tlb_eco,bench_hits_per_cycle,4
+grosseto_tlb_eco,bench_hits_per_cycle_fixed_bank,4
+grosseto_tlb_eco,bench_hits_per_cycle_rotating,4
+grosseto_tlb_eco,bench_idle_from_ns,1836.73
+grosseto_tlb_eco,bench_idle_to_ns,8788.73
+grosseto_tlb_eco,bench_miss_interval_cycles,7.417
+grosseto_tlb_eco,bench_miss_interval_limit16_cycles,27.405
+grosseto_tlb_eco,bench_reset_read_offsets_covered,7
+grosseto_tlb_eco,bench_storm_reads_few_pages,4
+grosseto_tlb_eco,bench_storm_reads_many_pages,63
+grosseto_tlb_eco,bench_wake_hit_latency_cycles,6
+grosseto_tlb_eco,bench_walk_occupancy_cycles,415.342
+grosseto_tlb_eco,bench_walkers,56
+grosseto_tlb_eco,bench_workload_cycles,6000
+grosseto_tlb_eco,bench_workload_from_ns,5886.27
+grosseto_tlb_eco,bench_workload_reads_per_cycle,0.103
+grosseto_tlb_eco,bench_workload_responses_per_cycle,2.756
+grosseto_tlb_eco,bench_workload_to_ns,11100.3
+grosseto_tlb_eco,cell_area_um2,14660.6
+grosseto_tlb_eco,core_area_um2,62828.6
+grosseto_tlb_eco,die_area_um2,65509
+grosseto_tlb_eco,excepted_endpoints,404
+grosseto_tlb_eco,exceptions,10
+grosseto_tlb_eco,hold_slack_ns,0.010136
+grosseto_tlb_eco,max_delays_ns,10.869
+grosseto_tlb_eco,period_ns,0.869
+grosseto_tlb_eco,power_mw,191.302
+grosseto_tlb_eco,setup_slack_ns,0.023103
+grosseto_tlb_eco,synth_cells,73989
+grosseto_tlb_eco,timed_endpoints,94906
+grosseto_tlb_eco,walk_occupancy_cycles,415.352
+grosseto_tlb_eco,wire_length_um,1.06585e+06

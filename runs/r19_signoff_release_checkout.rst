@@ -45,4 +45,4 @@ Frozen block
    * - Scan shift, equivalence, four-state reset, floorplan
      - 32 chains (667 to 668 flops, ring 154) pass; final netlist equal to the RTL; pass; pass
 
-The ECO half of the same run is recorded in r20. ``runs/signoff_r19.txt`` has excerpts of both reports. The frozen sign-off run took 44 minutes beside the own checks and the ECO, and the whole ``make signoff`` about @@TOTAL@@ minutes at 8 threads. The release bars (``make release``) were not run in this session.
+The ECO half of the same run is recorded in r20. ``runs/signoff_r19.txt`` has excerpts of both reports. The frozen sign-off run took 44 minutes beside the own checks and the ECO, and the whole ``make signoff`` about 111 minutes at 8 threads. The release bars (``make release``) were not run in this session.

@@ -142,4 +142,11 @@ In r19, at 8 threads beside the frozen block's sign-off run, the swap step took 
 Sign-off
 --------
 
-@@ECO_SIGNOFF@@
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   N/A   record       34 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS grosseto_tlb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The sign-off run on the ECO configuration, extracted with the kit update's rules at SS, TT and FF, gives setup +23.1 ps at SS (``u_walk.u_merge.copy_vmid[4]`` to walker 26's stale bit) and hold +10.1 ps, both estimates because the SRAM views are typical only. IR drop is 2.79% on VDD and 2.57% on VSS, routing has 0 violations and 0 opens, DRC and LVS pass, and the frozen check finds 0 changes of ports, pins, pin order, outline, clock tree and held placement. The views of the ECO database pass their check. The release bars (``make release``) were not run on this database.

@@ -170,16 +170,10 @@ signoff: $(FLOW_DIR)/final.odb
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
 	exit $$status
 
-# the release bars on both databases, against the figures that make signoff recorded and that are committed
-release: $(FLOW_DIR)/final.odb
-	@test -f build/eco/final.odb || { echo "release: no ECO database, run make signoff first"; exit 1; }
-	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	signoff run signoff/grosseto_tlb.toml --release > $(SIGNOFF_LOGS)/release_frozen.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/release_frozen.log; \
-	signoff run signoff/grosseto_tlb_eco.toml --release > $(SIGNOFF_LOGS)/release_eco.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/release_eco.log; \
-	exit $$status
+# make signoff with the release bars in place of recording: both databases rebuilt from a clean
+# checkout, and each sign-off run compared with the committed record (nothing may be open)
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # protocol models, outside CI
 .PHONY: model

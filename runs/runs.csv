@@ -19,3 +19,5 @@ r17,65b2ef4,56,power reports of r16 read,74142,99430,40019,313.47 x 208.98,0.640
 r18,d8fddc8,56,routed and sign-off run,74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r18_root_gates_and_margins.rst
 r19,d8fddc8,56,make signoff from a clean checkout (frozen),74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r19_signoff_release_checkout.rst
 r20,d8fddc8,56,ECO on the kit update in the same run,74031,101286,40439,313.47 x 208.98,0.640,8.4,23.1,0.0,10.1,0,0,r20_eco_kit_update.rst
+r21,d8fddc8,56,make release from a clean checkout (frozen),74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r21_release.rst
+r22,d8fddc8,56,ECO on the kit update in the same release run,74031,101286,40439,313.47 x 208.98,0.640,8.4,23.1,0.0,10.1,0,0,r21_release.rst

@@ -8,9 +8,10 @@ VIEWS_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
+VIEWS_SDF_CORNERS = ss ff
 VIEWS_BASE = $(VIEWS_DIR)/grosseto_tlb
 VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE).lef $(VIEWS_BASE).spef \
-  $(VIEWS_CORNERS:%=$(VIEWS_BASE)_%.lib) $(VIEWS_MODES:%=$(VIEWS_BASE)_%.sdc)
+  $(VIEWS_CORNERS:%=$(VIEWS_BASE)_%.lib) $(VIEWS_MODES:%=$(VIEWS_BASE)_%.sdc) $(VIEWS_SDF_CORNERS:%=$(VIEWS_BASE)_%.sdf)
 VIEWS_ENV = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # $(call views_session,script,log name,settings)
@@ -52,6 +53,11 @@ $(VIEWS_DIR)/work/model.sdc: $(FUNC_SDC)
 
 $(VIEWS_BASE)_%.lib: $(VIEWS_BASE).spef $(VIEWS_DIR)/work/model.sdc flow/views_timing.tcl
 	$(call views_session,flow/views_timing.tcl,model_$*,VIEWS_CORNERS=$* VIEWS_SDC=$(VIEWS_DIR)/work/model.sdc VIEWS_MODEL=$@)
+
+# Delays for timing simulation, one corner a session, from the functional constraints as they stand,
+# with the mean clock arrival at the registers of each clock beside them.
+$(VIEWS_BASE)_%.sdf $(VIEWS_DIR)/work/latency_%.txt &: $(VIEWS_BASE).spef $(FUNC_SDC) flow/views_timing.tcl
+	$(call views_session,flow/views_timing.tcl,sdf_$*,VIEWS_CORNERS=$* VIEWS_SDC=$(FUNC_SDC) VIEWS_SDF=$(VIEWS_BASE)_$*.sdf VIEWS_SDF_LATENCY=$(VIEWS_DIR)/work/latency_$*.txt)
 
 # Each mode's constraints are read on the routed database and written back resolved, so that
 # nothing is sourced. Both sign-off corners are loaded, as in the layout flow, because the port

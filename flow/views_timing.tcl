@@ -44,6 +44,41 @@ if {[info exists ::env(VIEWS_MODEL)]} {
   }
   write_timing_model -library_name ${top}_$views_corners -cell_name $top $::env(VIEWS_MODEL)
 }
+# Delays for timing simulation at one corner, with the mean clock arrival at the registers of each
+# clock, which a bench needs to place its own clock edges where the block's registers see theirs.
+if {[info exists ::env(VIEWS_SDF)]} {
+  if {[llength $views_corners] != 1} {
+    error "an SDF file needs exactly one corner, not '$views_corners'"
+  }
+  write_sdf -scene $views_corners -digits 4 $::env(VIEWS_SDF)
+  sta::find_timing_cmd 1
+  set latency_file [open $::env(VIEWS_SDF_LATENCY) w]
+  foreach clock {clk ring_clk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match ICG* [get_name [get_lib_cells -of_objects [$pin instance]]]]} continue
+      set times {}
+      foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+          lappend times [sta::time_sta_ui [[$paths next] arrival]]
+        }
+        $paths finish
+      }
+      if {[llength $times] == 0} {
+        error "no arrival of $clock at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no register of $clock"
+    }
+    puts $latency_file [format "%s %.4f %d" $clock [expr {$sum / $count / 1000.0}] $count]
+  }
+  close $latency_file
+}
 if {[info exists ::env(VIEWS_WRITE_SDC)]} {
   write_sdc -digits 4 $::env(VIEWS_WRITE_SDC)
 }

@@ -167,3 +167,89 @@ $(POWER_DIR)/%.saif: $(POWER_NETLIST) $(POWER_CELLS) $(TB_RTL) $(TB_CELLS) $(TB_
 	sed '/^(INSTANCE / s/\\//g' $@.raw > $@ && rm $@.raw
 
 power-activity: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
+
+# Timing simulation of a database's routed netlist with its delays (SDF) from the views: every bench run at
+# SS with the maximum delays and at FF with the minimum ones. The kit's cell models keep their specify
+# blocks; the LVT and SLVT copies are renamed from RVT. scripts/gls_wrapper.py puts the netlist under the
+# bench with each clock pin one insertion delay ahead of the bench's clock, and scripts/gls_check.py
+# judges each run. The shared models are built once; each run has its own folder and cache.
+GLS_DIR ?= build/gls/$(VIEWS_NAME)
+GLS_CELL_DIR = build/gls/cells
+GLS_KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+GLS_CELLS = $(GLS_CELL_DIR)/asap7_R.v $(GLS_CELL_DIR)/asap7_L.v $(GLS_CELL_DIR)/asap7_SL.v
+GLS_MACRO_FILES = $(filter rtl/macros/%,$(TB_RTL))
+gls_empty =
+gls_comma = ,
+GLS_MACROS = $(subst $(gls_empty) $(gls_empty),$(gls_comma),$(strip $(notdir $(basename $(GLS_MACRO_FILES)))))
+GLS_DELAYS_ss = max
+GLS_DELAYS_ff = min
+GLS_JOBS ?= 6
+GLS_SIM = poppy sim -I tb --timescale-override 1ns/1ps --seed $(TB_SEED) --threads 2 --top $(TB_TOP) -initreg random:$(TB_SEED) \
+  -sdf_macro $(GLS_MACROS) +no_notifier
+
+.PHONY: gls gls-one gls-eco gls-selftest
+
+$(GLS_CELL_DIR)/asap7_R.v: $(GLS_KIT_MODELS)
+	@test -n "$^" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(GLS_CELL_DIR)/asap7_L.v $(GLS_CELL_DIR)/asap7_SL.v: $(GLS_CELL_DIR)/asap7_%.v: $(GLS_CELL_DIR)/asap7_R.v
+	awk '/^primitive/ {inside = 1} !inside {print} /^endprimitive/ {inside = 0}' $< | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# $(call gls_run,corner,folder,run name,bench arguments): one simulation into folder/name.log, ending with its exit code
+define gls_run
+latency=$(VIEWS_DIR)/work/latency_$(1).txt; \
+clk_latency=$$(awk '$$1 == "clk" {print $$2}' $$latency); ring_latency=$$(awk '$$1 == "ring_clk" {print $$2}' $$latency); \
+{ timeout 1800 $(GLS_SIM) --cache $(2)/$(3).cache -sdf $(GLS_DELAYS_$(1)):$(TB_TOP).dut.routed=$(VIEWS_BASE)_$(1).sdf \
+    -tchk_report $(2)/$(3).tchk $(GLS_CELLS) $(filter %_pkg.sv,$(TB_RTL)) $(GLS_MACRO_FILES) $(2)/netlist.v $(2)/wrapper.v \
+    $(TB_FILES) $(4) $(TB_PERIOD) +clk_latency_ns=$$clk_latency +ring_latency_ns=$$ring_latency > $(2)/$(3).log 2>&1; \
+  echo "exit $$?" >> $(2)/$(3).log; rm -rf $(2)/$(3).cache; }
+endef
+
+# every bench run at both corners, GLS_JOBS at a time; each verdict line goes to the corner's summary
+gls: $(GLS_CELLS)
+	@$(MAKE) --no-print-directory $(VIEWS_BASE).v $(VIEWS_SDF_CORNERS:%=$(VIEWS_BASE)_%.sdf)
+	@status=0; for corner in $(VIEWS_SDF_CORNERS); do \
+	  dir=$(GLS_DIR)/$$corner; rm -rf $$dir; mkdir -p $$dir; \
+	  python3 scripts/gls_wrapper.py --netlist $(VIEWS_BASE).v --out $$dir || exit 1; \
+	done; \
+	for corner in $(VIEWS_SDF_CORNERS); do \
+	  n=0; for run in $(TB_RUNS); do n=$$((n + 1)); echo "$$corner run$$n $$run"; done; \
+	done | xargs -P $(GLS_JOBS) -L 1 sh -c 'corner=$$0; name=$$1; shift 1; \
+	  $(MAKE) --no-print-directory gls-one GLS_CORNER=$$corner GLS_NAME=$$name GLS_ARGS="$$*"'; \
+	for corner in $(VIEWS_SDF_CORNERS); do \
+	  n=0; for run in $(TB_RUNS); do n=$$((n + 1)); \
+	    python3 scripts/gls_check.py --log $(GLS_DIR)/$$corner/run$$n.log --tchk $(GLS_DIR)/$$corner/run$$n.tchk \
+	      --name "$(VIEWS_NAME) $$corner $$run" || status=1; \
+	  done; \
+	done > $(GLS_DIR)/summary.txt; \
+	cat $(GLS_DIR)/summary.txt; \
+	echo "gls $(VIEWS_NAME): $$(grep -c '^pass' $(GLS_DIR)/summary.txt) of $$(grep -c -E '^(pass|FAIL)' $(GLS_DIR)/summary.txt) runs pass"; \
+	exit $$status
+
+GLS_RUN_DIR ?= $(GLS_DIR)/$(GLS_CORNER)
+gls-one:
+	@$(call gls_run,$(GLS_CORNER),$(GLS_RUN_DIR),$(GLS_NAME),$(GLS_ARGS))
+
+gls-eco:
+	@test -s $(ECO_RC_RULES) || { echo "gls-eco: no extraction rules $(ECO_RC_RULES), see make kit-update"; exit 1; }
+	@test -s $(ECO_DIR)/final.odb || { echo "gls-eco: no ECO database $(ECO_DIR)/final.odb"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb gls VIEWS_SOURCE=$(ECO_DIR) VIEWS_NAME=eco VIEWS_RC_RULES=$(ECO_RC_RULES)
+
+# The check must fail on a run at SS with the clock at 700 ps, where the slow paths miss setup, and on a
+# run whose timing-check report is missing.
+gls-selftest: $(GLS_CELLS)
+	@$(MAKE) --no-print-directory $(VIEWS_BASE).v $(VIEWS_BASE)_ss.sdf
+	@dir=$(GLS_DIR)/selftest; rm -rf $$dir; mkdir -p $$dir; \
+	python3 scripts/gls_wrapper.py --netlist $(VIEWS_BASE).v --out $$dir || exit 1; \
+	$(MAKE) --no-print-directory gls-one GLS_CORNER=ss GLS_NAME=fast_clock GLS_RUN_DIR=$$dir \
+	  GLS_ARGS="+test=hit_stream" TB_PERIOD=+period_ns=0.700; \
+	status=0; \
+	if python3 scripts/gls_check.py --log $$dir/fast_clock.log --tchk $$dir/fast_clock.tchk --name "fast clock" > $$dir/fast_clock.verdict; \
+	then echo "gls self-test: a 700 ps clock at SS was NOT caught"; status=1; \
+	else echo "gls self-test, fast clock: $$(head -n 1 $$dir/fast_clock.verdict | cut -c 1-200)"; fi; \
+	if python3 scripts/gls_check.py --log $$dir/fast_clock.log --tchk $$dir/none.tchk --name "missing report" > $$dir/missing.verdict; \
+	then echo "gls self-test: a missing timing-check report was NOT caught"; status=1; \
+	else echo "gls self-test, missing report: $$(head -n 1 $$dir/missing.verdict | cut -c 1-200)"; fi; \
+	exit $$status

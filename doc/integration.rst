@@ -150,6 +150,9 @@ The block is handed over twice: the frozen block, signed off with the kit as ins
    * - SDC
      - ``grosseto_tlb_func.sdc``, ``grosseto_tlb_shift.sdc``
      - Each mode's constraints, read on the routed database at SS and FF and written back as plain SDC.
+   * - SDF
+     - ``grosseto_tlb_ss.sdf``, ``grosseto_tlb_ff.sdf``
+     - Cell and interconnect delays with timing-check limits of the routed netlist at one corner, written in a session with that corner alone, from the view's SPEF and the functional constraints, input drivers included. The SRAMs' delays are those of their typical view (218 ps from clock to read data for the bank SRAMs), without the 10% derate that the constraints give them in static timing. Beside each, ``work/latency_CORNER.txt`` gives the mean clock arrival at the registers of ``clk`` and ``ring_clk``, which a timing simulation needs to place its clock edges (Grosseto-TLB testbench, Timing simulation of the routed netlists).
 
 The frozen block's views take the kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform). The ECO database's views are extracted at the raised capacitance, with the rules file of the kit update (``build/kit_update/rcx_patterns.rules``, ``ECO_RC_RULES``). ``make views-eco`` fails where that file or the ECO database is missing, and never starts the ECO steps. ``VIEWS_THREADS`` (default 4) sets the threads of each session. The sessions' logs stand in ``logs/`` of the view folder.
 

@@ -149,7 +149,8 @@ signoff-scripts:
 
 # The frozen block, then the ECO on its database with the kit update. Each sign-off run records its figures
 # in runs/signoff.csv. The frozen block's own checks, the ECO layout and its own checks run beside the frozen
-# sign-off run, which leaves them room in memory, and the ECO's sign-off run after it.
+# sign-off run, which leaves them room in memory, and the ECO's sign-off run after it. The views of both
+# databases and the timing simulation of both netlists come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 
@@ -168,6 +169,8 @@ signoff: $(FLOW_DIR)/final.odb
 	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) --no-print-directory views views-eco > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
+	$(MAKE) --no-print-directory gls gls-eco > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	grep -h '^gls ' $(SIGNOFF_LOGS)/gls.log; \
 	exit $$status
 
 # make signoff with the release bars in place of recording: both databases rebuilt from a clean

@@ -5,12 +5,8 @@ Passes only when all of these hold:
   - the simulation exited 0 and the bench's last line is BENCH PASS;
   - the delay file was read whole: every cell matched, no parse error, no unresolved interconnect;
   - both clock copies of the wrapper matched the bench's edges, and both resets were released;
-  - the timing-check report exists, every row parses, and after the later of the two first reset
-    releases the only violations are on the first stage of a synchroniser, where asynchronous
-    data may arrive at any time.
-
-Violations before the first releases come from the random start state settling while the clocks
-start, and are counted but not judged.
+  - the timing-check report exists, every row parses, and the only violations in it are on the
+    first stage of a synchroniser, where data from the other clock may arrive at any time.
 """
 
 import argparse
@@ -77,10 +73,8 @@ def main():
     for reset in args.resets.split(","):
         if reset not in releases:
             problems.append(f"{reset} was never released")
-    start = max(releases.values()) if releases else None
-
     first_stage = re.compile(args.first_stage)
-    before = asynchronous = 0
+    asynchronous = 0
     judged = []
     try:
         rows = open(args.tchk).read().splitlines()
@@ -96,18 +90,14 @@ def main():
             if len(fields) != len(HEADER) or not fields[0].isdigit():
                 problems.append(f"unparsed timing-check row {number}: {row[:120]}")
                 continue
-            time = int(fields[0])
-            if start is None or time < start:
-                before += 1
-            elif first_stage.search(fields[1]):
+            if first_stage.search(fields[1]):
                 asynchronous += 1
             else:
                 judged.append(fields)
 
     if judged:
-        problems.append(f"{len(judged)} timing-check violations after reset")
-    summary = (f"{before} violations before the first reset releases (start-up, not judged), "
-               f"{asynchronous} on synchroniser first stages, {len(judged)} elsewhere")
+        problems.append(f"{len(judged)} timing-check violations off the synchronisers' first stages")
+    summary = f"timing-check violations: {asynchronous} on synchroniser first stages, {len(judged)} elsewhere"
     if problems:
         print(f"FAIL  {args.name}: " + "; ".join(problems))
         print(f"      {summary}")

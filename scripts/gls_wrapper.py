@@ -16,6 +16,20 @@ period less half of it, half rounded down to 1 ps, then high; a ring clock that 
 2.345 ns plus half its period), and the wrapper stops the run if a bench edge ever comes at
 another time than its copy's edge plus the insertion delay and lead.
 
+At time 0 the simulator gives every net an unknown value until its driver has evaluated. A register
+whose input changes while its clock net is still unknown becomes unknown, and at SS the logic needs
+up to a clock period to settle from the random start, so a register edge in the first cycle takes
+unknown data. Neither happens at power-up, where the logic settles before a clock starts. The
+wrapper therefore holds every net of the clock tree (the outputs of the buffers and clock gates
+reached from the clock ports) at 0, the value of the stopped clocks, from time 0 through the first
+cycle of each clock copy, and releases them 1 ps before the earliest second edge. The registers
+see no edge in that first cycle; the clock copies and their check against the bench's edges run
+from the start.
+
+The SRAM models' words and read registers have no start value in four states either, where the
+RTL runs of the bench draw them at random; the wrapper draws them at random at time 0 as well
+(the simulator's seed), so that the netlist starts as the bench's RTL runs do.
+
 Run-time arguments of the wrapper (the first two as the testbench takes them):
   +period_ns=, +ring_ns=               clock periods (default 0.869 and 10.0)
   +clk_latency_ns=, +ring_latency_ns=  mean insertion delays at the registers (required)
@@ -40,6 +54,10 @@ def main():
                         help="clock port, plusarg of its period, the period's default and the generator (core or ring)")
     parser.add_argument("--resets", default="rst_n:clk,ring_rst_n:ring_clk",
                         help="active-low reset port and the clock that samples it")
+    parser.add_argument("--tree-cells", default="BUF*:A:Y,HB*:A:Y,ICG*:CLK:GCLK",
+                        help="cells that carry a clock, as master pattern, input pin and output pin")
+    parser.add_argument("--memories", default="fakeram*:mem:rd_out",
+                        help="SRAM models to draw at random: master pattern (ending in DEPTHxWIDTH), array and read register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -74,6 +92,49 @@ def main():
         if direction != "input":
             fail(f"clock port {port} is an {direction}")
         clocks.append((port, plusarg, default, kind))
+
+    # the clock tree: nets reached from the clock ports through the cells that carry a clock
+    import fnmatch
+    tree_cells = []
+    for entry in args.tree_cells.split(","):
+        try:
+            pattern, pin_in, pin_out = entry.split(":")
+        except ValueError:
+            fail(f"tree cell entry '{entry}' is not pattern:input:output")
+        tree_cells.append((pattern, pin_in, pin_out))
+    loads = {}
+    instances = 0
+    try:
+        memory_pattern, memory_array, memory_read = args.memories.split(":")
+    except ValueError:
+        fail(f"memory entry '{args.memories}' is not pattern:array:read register")
+    memories = []
+    for m in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.M | re.S):
+        master, _, connections = m.groups()
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", connections)}
+        instances += 1
+        if fnmatch.fnmatchcase(master, memory_pattern):
+            size = re.search(r"(\d+)x(\d+)$", master)
+            if not size:
+                fail(f"SRAM master {master} does not end in DEPTHxWIDTH")
+            memories.append((m.group(2), int(size.group(1)), int(size.group(2))))
+        for pattern, pin_in, pin_out in tree_cells:
+            if fnmatch.fnmatchcase(master, pattern) and pin_in in pins and pin_out in pins:
+                loads.setdefault(pins[pin_in], []).append(pins[pin_out])
+                break
+    if instances == 0:
+        fail(f"no instances in module {args.top}")
+    tree = set()
+    todo = [port for port, _, _, _ in clocks]
+    while todo:
+        for net in loads.get(todo.pop(), []):
+            if net not in tree and net not in names:
+                tree.add(net)
+                todo.append(net)
+    if not tree:
+        fail("no clock tree net was found from the clock ports")
 
     renamed = text[:header.start()] + f"module {args.top}_routed (" + text[header.end():]
     with open(f"{args.out}/netlist.v", "w") as out:
@@ -146,6 +207,56 @@ def main():
             "  end",
             "",
         ]
+    def reference(net):
+        return f"routed.{net} " if net.startswith("\\") else f"routed.{net}"
+    ordered = sorted(tree)
+    first_edges = [f"({port}_first_ns + {port}_period_ns)" for port, _, _, _ in clocks]
+    earliest = first_edges[0]
+    for edge in first_edges[1:]:
+        earliest = f"(({edge}) < ({earliest}) ? ({edge}) : ({earliest}))"
+    lines += [
+        f"  // the {len(ordered)} nets of the clock tree rest at 0 until 1 ps before the earliest second clock edge",
+        "  initial begin",
+        "    realtime tree_release_ns;",
+    ]
+    lines += [f"    force {reference(net)} = 1'b0;" for net in ordered]
+    lines += [
+        "    #0.001;",
+        f"    tree_release_ns = {earliest} - 0.002;",
+        "    if (tree_release_ns < 0.0) begin",
+        "      $display(\"ERROR gls wrapper: the first clock edge comes before the clock tree can be released\");",
+        "      $fatal(1);",
+        "    end",
+        "    #(tree_release_ns);",
+    ]
+    lines += [f"    release {reference(net)};" for net in ordered]
+    lines += [
+        f"    $display(\"GLS CLOCK TREE RELEASED {len(ordered)} nets at %0d ps\", $rtoi($realtime * 1000.0));",
+        "  end",
+        "",
+    ]
+    if not memories:
+        fail(f"no instance of {memory_pattern} in module {args.top}")
+    lines += [
+        f"  // the {len(memories)} SRAMs start with random words and read data, as in the bench's RTL runs",
+        "  function automatic logic [63:0] draw();",
+        "    return {$urandom, $urandom};",
+        "  endfunction",
+        "",
+        "  initial begin",
+    ]
+    for instance, depth, width in memories:
+        if width > 64:
+            fail(f"SRAM {instance} is wider than 64 bits")
+        path = reference(instance)
+        lines += [
+            f"    for (int word = 0; word < {depth}; word++) {path}.{memory_array}[word] = draw();",
+            f"    {path}.{memory_read} = draw();",
+        ]
+    lines += [
+        "  end",
+        "",
+    ]
     for entry in args.resets.split(","):
         try:
             reset, clock = entry.split(":")
@@ -176,7 +287,7 @@ def main():
     ]
     with open(f"{args.out}/wrapper.v", "w") as out:
         out.write("\n".join(lines))
-    print(f"gls_wrapper: {len(ports)} ports, clock copies for {', '.join(sorted(clock_ports))}")
+    print(f"gls_wrapper: {len(ports)} ports, {len(ordered)} clock tree nets of {instances} instances, {len(memories)} SRAMs, clock copies for {', '.join(sorted(clock_ports))}")
 
 
 if __name__ == "__main__":

@@ -173,24 +173,24 @@ Each model takes the standard-cell libraries of one corner of the ASAP7 kit, in 
      - ``clk`` insertion delay
    * - SS, 0.63 V, 100 C
      - ``*_SS_nldm_*``
-     - 849.8 ps
-     - 46.0, 178.2 ps
-     - 495.2 to 527.3 ps
-     - 233.9 to 309.6 ps
+     - 826.7 ps / 844.2 ps
+     - 13.2, 219.1 ps / 27.5, 217.3 ps
+     - 482.9 to 527.8 ps / 509.7 to 557.2 ps
+     - 260.0 to 338.0 ps / 271.0 to 346.5 ps
    * - TT, 0.70 V, 25 C
      - ``*_TT_nldm_*``
-     - 652.6 ps
-     - 20.4, 132.0 ps
-     - 349.5 to 370.7 ps
-     - 171.4 to 233.2 ps
+     - 643.3 ps / 669.2 ps
+     - -0.7, 162.0 ps / 9.9, 160.5 ps
+     - 357.5 to 388.7 ps / 375.6 to 408.3 ps
+     - 197.9 to 250.7 ps / 205.2 to 258.0 ps
    * - FF, 0.77 V, 0 C
      - ``*_FF_nldm_*``
-     - 566.2 ps
-     - 3.0, 108.0 ps
-     - 268.3 to 284.0 ps
-     - 136.5 to 194.6 ps
+     - 555.7 ps / 590.1 ps
+     - -12.6, 131.2 ps / -4.0, 130.1 ps
+     - 287.2 to 312.3 ps / 301.2 to 327.4 ps
+     - 161.7 to 207.8 ps / 164.5 to 213.4 ps
 
-The figures are those of the frozen block (run r16), each at a clock transition of 0 ps and the smallest table entry for data transition and load. Every figure rests on SRAM views that are typical only, so the figures are estimates.
+Each cell gives the frozen block's figure, then the ECO database's, from the views of the release runs r21 and r22. Each figure is taken at a clock transition of 0 ps and the smallest table entry for data transition and load; setup and hold are the larger of the rise and fall constraints, the clock-to-output range spans the two arcs that the model writes, and the insertion delay spans its minimum and maximum clock tree paths. Every figure rests on SRAM views that are typical only, so the figures are estimates.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +212,7 @@ The model's area is that of its cells and macros (39,136 um2). The footprint is 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The SDC of each mode is written by the timer from the constraints in ``constraints/``, after they are read on the routed database with the clock tree built. It holds no ``source`` command, no variable, no procedure and no path of the build machine. Each port delay names, with ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean arrival at SS and FF, as in the layout flow (``u_walk.g_walker[15].u_walker.table_ppn[22]$_DFFE_PP_/CLK`` for ``clk`` in the frozen block). The drivers and loads of the ports are kept. Read alone with the netlist and SPEF at SS, the functional SDC gives the sign-off setup slack of the frozen block (9.62 ps).
+The SDC of each mode is written by the timer from the constraints in ``constraints/``, after they are read on the routed database with the clock tree built. It holds no ``source`` command, no variable, no procedure and no path of the build machine. Each port delay names, with ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean arrival at SS and FF, as in the layout flow (``u_walk.g_walker[15].u_walker.table_ppn[22]$_DFFE_PP_/CLK`` for ``clk`` in the frozen block). The drivers and loads of the ports are kept. Read alone with the netlist and SPEF of its views at SS, the functional SDC gives a setup slack of 41.0 ps on the frozen block and 25.0 ps on the ECO database (views of the release runs r21 and r22), within 2 ps of the sign-off command's 39.9 and 23.1 ps, which come from its own extraction.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -221,36 +221,43 @@ Check of the views
 
 ``make views-check-selftest`` feeds the check one broken view at a time, and passes only when each is caught for its reason: a LEF pin renamed, a LEF output turned into an input, the abstract before its supply-layer blockages are removed, a Liberty without the ``rsp0_valid`` pin, a Liberty whose ``axi_araddr`` bus is one bit short, the slow model given twice, a missing Liberty, an SDC with a ``source`` line, and ``constraints/func.sdc`` itself.
 
+The views of the release runs r21 and r22 (``make views`` and ``make views-eco`` inside ``make release`` at e929184), and the SDF files written from them for run r23:
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 16 34
 
-   * - Frozen block (r16)
-     - Size
-     - Result
+   * - View
+     - Frozen block
+     - ECO database
+     - Result of the check, both
    * - ``grosseto_tlb.gds``
-     - 184 MB
-     - copy
+     - 179 MB
+     - 182 MB
+     - copy of the merged GDS
    * - ``grosseto_tlb.spef``
-     - 157 MB
-     - as the database's own ``final.spef``, but for node numbers and rounding on about 1,000 of 5.6 million lines
+     - 153 MB
+     - 159 MB
+     - read by the timing-model and SDF sessions
    * - ``grosseto_tlb.v``
-     - 12.6 MB
+     - 12.5 MB
+     - 12.8 MB
      - 87 ports, 826 bits
    * - ``grosseto_tlb.lef``
+     - 130 kB
      - 130 kB
      - pass
    * - ``grosseto_tlb_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - 1.9 MB each
+     - 1.9 MB each
      - pass, 1,468 timing groups each
    * - ``grosseto_tlb_func.sdc``, ``_shift.sdc``
-     - 410 kB each
+     - 388 kB each
+     - 420 kB each
      - pass
-   * - ``make views``
-     - 37 s on 4 threads, 1.5 GB
-     - every view built and checked
-   * - ``make views-check-selftest``
-     - 6 s
-     - all 9 broken views caught
+   * - ``grosseto_tlb_ss.sdf``, ``_ff.sdf``
+     - 168 MB each
+     - 152 MB each
+     - read whole by the timing simulation, every cell matched (not part of the views check)
 
-The ECO database's views have not been built yet.
+``make views-check-selftest`` caught all 9 broken views on the frozen block's views of the release run r21.

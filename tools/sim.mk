@@ -207,7 +207,17 @@ clk_latency=$$(awk '$$1 == "clk" {print $$2}' $$latency); ring_latency=$$(awk '$
   echo "exit $$?" >> $(2)/$(3).log; rm -rf $(2)/$(3).cache; }
 endef
 
-# every bench run at both corners, GLS_JOBS at a time; each verdict line goes to the corner's summary
+# $(call gls_shift_run,corner,folder): the scan shift bench on the netlist with its delays, all chains shifting at 100 MHz
+define gls_shift_run
+{ rm -rf $(2)/shift_tb; python3 scripts/scan_shift.py --netlist $(VIEWS_BASE).v --chains $(SCAN_CHAINS) --cells $(SCAN_CELLS) \
+    --out $(2)/shift_tb > $(2)/shift.log 2>&1 \
+  && timeout 1800 poppy sim --top scan_shift_tb --timescale-override 1ns/1ps --seed $(TB_SEED) --threads 2 -initreg random:$(TB_SEED) \
+    -sdf_macro $(GLS_MACROS) +no_notifier --cache $(2)/shift.cache -sdf $(GLS_DELAYS_$(1)):scan_shift_tb.dut=$(VIEWS_BASE)_$(1).sdf \
+    -tchk_report $(2)/shift.tchk $(GLS_CELLS) $(GLS_MACRO_FILES) $(VIEWS_BASE).v $(2)/shift_tb/scan_shift_tb.sv >> $(2)/shift.log 2>&1; \
+  echo "exit $$?" >> $(2)/shift.log; rm -rf $(2)/shift.cache; }
+endef
+
+# every bench run and the scan shift at both corners, GLS_JOBS at a time; each verdict line goes to the summary
 gls: $(GLS_CELLS)
 	@$(MAKE) --no-print-directory $(VIEWS_BASE).v $(VIEWS_SDF_CORNERS:%=$(VIEWS_BASE)_%.sdf)
 	@status=0; for corner in $(VIEWS_SDF_CORNERS); do \
@@ -215,7 +225,7 @@ gls: $(GLS_CELLS)
 	  python3 scripts/gls_wrapper.py --netlist $(VIEWS_BASE).v --out $$dir || exit 1; \
 	done; \
 	for corner in $(VIEWS_SDF_CORNERS); do \
-	  n=0; for run in $(TB_RUNS); do n=$$((n + 1)); echo "$$corner run$$n $$run"; done; \
+	  n=0; for run in $(TB_RUNS); do n=$$((n + 1)); echo "$$corner run$$n $$run"; done; echo "$$corner shift"; \
 	done | xargs -P $(GLS_JOBS) -L 1 sh -c 'corner=$$0; name=$$1; shift 1; \
 	  $(MAKE) --no-print-directory gls-one GLS_CORNER=$$corner GLS_NAME=$$name GLS_ARGS="$$*"'; \
 	for corner in $(VIEWS_SDF_CORNERS); do \
@@ -223,6 +233,8 @@ gls: $(GLS_CELLS)
 	    python3 scripts/gls_check.py --log $(GLS_DIR)/$$corner/run$$n.log --tchk $(GLS_DIR)/$$corner/run$$n.tchk \
 	      --name "$(VIEWS_NAME) $$corner $$run" || status=1; \
 	  done; \
+	  python3 scripts/gls_check.py --log $(GLS_DIR)/$$corner/shift.log --tchk $(GLS_DIR)/$$corner/shift.tchk --no-wrapper \
+	    --verdicts "SCAN SHIFT PASS,SCAN SHIFT FAIL" --from-ps 5000 --name "$(VIEWS_NAME) $$corner scan shift" || status=1; \
 	done > $(GLS_DIR)/summary.txt; \
 	cat $(GLS_DIR)/summary.txt; \
 	echo "gls $(VIEWS_NAME): $$(grep -c '^pass' $(GLS_DIR)/summary.txt) of $$(grep -c -E '^(pass|FAIL)' $(GLS_DIR)/summary.txt) runs pass"; \
@@ -230,7 +242,7 @@ gls: $(GLS_CELLS)
 
 GLS_RUN_DIR ?= $(GLS_DIR)/$(GLS_CORNER)
 gls-one:
-	@$(call gls_run,$(GLS_CORNER),$(GLS_RUN_DIR),$(GLS_NAME),$(GLS_ARGS))
+	@$(if $(filter shift,$(GLS_NAME)),$(call gls_shift_run,$(GLS_CORNER),$(GLS_RUN_DIR)),$(call gls_run,$(GLS_CORNER),$(GLS_RUN_DIR),$(GLS_NAME),$(GLS_ARGS)))
 
 gls-eco:
 	@test -s $(ECO_RC_RULES) || { echo "gls-eco: no extraction rules $(ECO_RC_RULES), see make kit-update"; exit 1; }

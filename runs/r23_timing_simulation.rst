@@ -33,7 +33,7 @@ A dump of every net of the frozen block's run showed the cause: the ring domain'
 
 A clock tree held at 0 until the first edge removed that unknown, and the ``resets_ring`` run then passed at FF; but every run at SS failed at edge 2 with response fields unknown while the random valid bit was set. The first clock edge reached the registers about 0.45 ns after time 0 and took logic that had not yet settled from the random start (a response port's head pointer took unknown data 5 ps before its input settled). Drawing the SRAM words at random changed nothing there. Holding the clock tree at 0 through the first core clock cycle, as a block does whose logic settles before its clock starts, removed it, and no timing-check violation was left before the reset releases, so the verdict now judges the whole report.
 
-Final form (this commit's scripts)
+Final form
 ----------------------------------
 
 .. list-table::
@@ -62,6 +62,8 @@ Final form (this commit's scripts)
 
 Every passing run printed the same counts of responses, table reads and commands as the RTL runs of ``make bench``. The most violations on synchroniser first stages come in the ``commands`` and ``resets_core`` runs, whose traffic crosses between the two clocks most.
 
+A second run of ``make gls`` and ``make gls-eco`` with the scan shift bench added (4 runs at a time, beside another build) repeated every verdict and count above, and the scan shift passed at both corners on both databases: every chain shifted its sequence with scan outputs and chain flops as expected. Judged from the first clock edge at 5 ns, its only timing-check violations were 314 on synchroniser first stages in the frozen block at FF; 10,443 to 10,987 violations before that edge, while the clock nets settled from unknown, were counted apart.
+
 ``make gls-selftest`` failed as it must on a ``hit_stream`` run at SS with a 700 ps clock (12 timing checks violated off the synchronisers, while the bench passed) and on a missing timing-check report.
 
-Not run here: a timing simulation of the shift mode, and one with timing checks that turn registers unknown.
+Not run here: a timing simulation with timing checks that turn registers unknown.

@@ -33,8 +33,8 @@ A dump of every net of the frozen block's run showed the cause: the ring domain'
 
 A clock tree held at 0 until the first edge removed that unknown, and the ``resets_ring`` run then passed at FF; but every run at SS failed at edge 2 with response fields unknown while the random valid bit was set. The first clock edge reached the registers about 0.45 ns after time 0 and took logic that had not yet settled from the random start (a response port's head pointer took unknown data 5 ps before its input settled). Drawing the SRAM words at random changed nothing there. Holding the clock tree at 0 through the first core clock cycle, as a block does whose logic settles before its clock starts, removed it, and no timing-check violation was left before the reset releases, so the verdict now judges the whole report.
 
-Final form
-----------------------------------
+Final form (68c506d; the scan shift from a894416 and 21158f8)
+-------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1

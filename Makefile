@@ -153,6 +153,25 @@ signoff-scripts:
 # databases and the timing simulation of both netlists come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
+# each whole run's longest checks and tool sessions, and the longest session against its time-out
+SIGNOFF_TIMES = python3 scripts/signoff_times.py
+
+.PHONY: signoff-times-selftest
+# the times check fails on a missing report, on a check without seconds and on a session past half its time-out
+SIGNOFF_TIMES_SELFTEST = build/signoff_times_selftest
+signoff-times-selftest:
+	@rm -rf $(SIGNOFF_TIMES_SELFTEST); mkdir -p $(SIGNOFF_TIMES_SELFTEST)/empty $(SIGNOFF_TIMES_SELFTEST)/noseconds/t $(SIGNOFF_TIMES_SELFTEST)/long/t
+	@echo '{"name": "x", "checks": {"sdc": {"status": "pass"}}}' > $(SIGNOFF_TIMES_SELFTEST)/noseconds/report.json
+	@touch $(SIGNOFF_TIMES_SELFTEST)/noseconds/t/a.log.cmd $(SIGNOFF_TIMES_SELFTEST)/noseconds/t/a.log
+	@echo '{"name": "x", "checks": {"sdc": {"status": "pass", "seconds": 2000}}}' > $(SIGNOFF_TIMES_SELFTEST)/long/report.json
+	@touch -d '2026-01-01 00:00:00' $(SIGNOFF_TIMES_SELFTEST)/long/t/audit.log.cmd
+	@touch -d '2026-01-01 00:31:00' $(SIGNOFF_TIMES_SELFTEST)/long/t/audit.log
+	@status=0; for case in empty noseconds long; do \
+	  if $(SIGNOFF_TIMES) $(SIGNOFF_TIMES_SELFTEST)/$$case signoff/grosseto_tlb.limits.toml > $(SIGNOFF_TIMES_SELFTEST)/$$case.log 2>&1; \
+	  then echo "FAIL  $$case: the times check passed"; status=1; \
+	  else echo "pass  $$case: $$(tail -n 1 $(SIGNOFF_TIMES_SELFTEST)/$$case.log)"; fi; \
+	done; exit $$status
+
 
 signoff: $(FLOW_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -165,8 +184,12 @@ signoff: $(FLOW_DIR)/final.odb
 	grep -h -i -E '^(own checks|eco checks)' $(SIGNOFF_LOGS)/frozen_checks.log $(SIGNOFF_LOGS)/eco_checks.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/frozen.status)" = 0 ] || status=1; \
+	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb signoff/grosseto_tlb.toml > $(SIGNOFF_LOGS)/frozen_times.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/frozen_times.log; \
 	signoff run signoff/grosseto_tlb_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
+	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb_eco signoff/grosseto_tlb_eco.toml > $(SIGNOFF_LOGS)/eco_times.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/eco_times.log; \
 	$(MAKE) --no-print-directory views views-eco > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
 	$(MAKE) --no-print-directory gls gls-eco > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \

@@ -3,6 +3,7 @@ RTL_LIST ?= rtl/files.f
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS ?= 8
 FUNC_SDC = constraints/func.sdc
+SIGNOFF_CONFIG ?= signoff/grosseto_tlb.toml
 NETLIST = $(FLOW_DIR)/synth/grosseto_tlb.v
 RTL_FILES = $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 
@@ -25,8 +26,12 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES)
-STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
+FLOW_RC_FILES = $(if $(FLOW_RC_DIR),$(FLOW_RC_DIR)/setRC.tcl $(FLOW_RC_DIR)/rcx_patterns.rules)
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES) $(FLOW_RC_FILES) $(FLOW_DONT_USE)
+# a configuration may give its own wire RC folder and do-not-use list (see flow/settings.tcl)
+FLOW_RC_DIR ?=
+FLOW_DONT_USE ?=
+STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE)
 
 # run one layout stage: $(call stage,script,checkpoint)
 define stage
@@ -84,7 +89,7 @@ place: $(FLOW_DIR)/7_placed.odb
 
 # checks on the placed design
 early: $(FLOW_DIR)/7_placed.odb
-	signoff run signoff/grosseto_tlb.toml --early $(FLOW_DIR)/7_placed.def --out $(FLOW_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_placed.def --out $(FLOW_DIR)/early
 
 check-floorplan: $(FLOW_DIR)/7_placed.odb
 	LAYOUT_DEF=$(FLOW_DIR)/7_placed.def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -172,7 +177,6 @@ signoff-times-selftest:
 	  else echo "pass  $$case: $$(tail -n 1 $(SIGNOFF_TIMES_SELFTEST)/$$case.log)"; fi; \
 	done; exit $$status
 
-
 signoff: $(FLOW_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -206,3 +210,4 @@ release:
 model:
 	model/run.sh build/model
 include eco/eco.mk
+include flow/speed_grade.mk

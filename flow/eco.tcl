@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # extracted parasitics at both corners, as the final views read them
 proc load_extracted {} {
   set spef $::env(FLOW_DIR)/eco.spef
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::rc_dir/rcx_patterns.rules
   write_spef $spef
   foreach corner {ss ff} {
     read_spef -corner $corner $spef

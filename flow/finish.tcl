@@ -19,7 +19,7 @@ write_def $final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $final.v
 
 # extracted timing at both corners, in the functional mode
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules
 write_spef $final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $final.spef

@@ -37,11 +37,26 @@ proc flow_hook {name} {
   }
 }
 
+# the configuration's do-not-use cells, which no stage may place
+proc apply_dont_use {} {
+  if {$::dont_use_file eq ""} {
+    return
+  }
+  set channel [open $::dont_use_file]
+  set names [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+  close $channel
+  if {![llength $names]} {
+    error "$::dont_use_file lists no cell"
+  }
+  set_dont_use $names
+}
+apply_dont_use
+
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   # the flow leaves the scan enable free so that repair buffers it and times the shift hops
   unset_case_analysis [get_ports scan_en]
-  source $::platform_dir/setRC.tcl
+  source $::rc_dir/setRC.tcl
   # the platform gives the supply layers no resistance
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3

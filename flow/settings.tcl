@@ -1,5 +1,10 @@
 # libraries
 set platform_dir $::env(PLATFORM_DIR)
+# wire RC for estimates (setRC.tcl) and extraction rules (rcx_patterns.rules): the kit's, unless a
+# configuration names a folder with its own (the kit update's raised capacitance)
+set rc_dir [expr {[info exists ::env(FLOW_RC_DIR)] && $::env(FLOW_RC_DIR) ne "" ? $::env(FLOW_RC_DIR) : $platform_dir}]
+# library cells that placement, the tree and repair must not use, one a line (none unless named)
+set dont_use_file [expr {[info exists ::env(FLOW_DONT_USE)] ? $::env(FLOW_DONT_USE) : ""}]
 set cell_vt {L R SL}
 set corners {ss SS ff FF}
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_64x21}

@@ -1,0 +1,14 @@
+# The 1.25 GHz speed grade: the released RTL and flow, built in a folder of its own from synthesis on
+# with the kit update's do-not-use cells and raised wire capacitance, in the released outline, and
+# timed with the 800 ps constraints. 'make sg-TARGET' runs any flow or measurement target on it,
+# such as sg-place, sg-finish, sg-skew or sg-early.
+SG_DIR ?= build/flow_1250
+SG_SDC = constraints/func_1250.sdc
+SG_CONFIG = signoff/grosseto_tlb_1250.toml
+SG_VARS = FLOW_DIR=$(SG_DIR) FUNC_SDC=$(SG_SDC) SIGNOFF_CONFIG=$(SG_CONFIG) \
+  FLOW_RC_DIR=$(KIT_DIR) FLOW_DONT_USE=$(KIT_DIR)/banned_cells.txt BAN_LIST=$(KIT_DIR)/banned_cells.txt \
+  EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250
+SG_MAKE = $(MAKE) --no-print-directory $(SG_VARS)
+
+sg-%: $(KIT_FILES) FORCE
+	@$(SG_MAKE) SYNTH_DONT_USE="$$(tr '\n' ' ' < $(KIT_DIR)/banned_cells.txt)" $*

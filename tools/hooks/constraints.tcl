@@ -1,2 +1,2 @@
-# wire estimates follow the kit's extraction rules
-set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+# wire estimates follow the configuration's extraction rules (the kit's unless it names its own)
+set_extraction_rules_file $::rc_dir/rcx_patterns.rules

@@ -17,7 +17,7 @@ foreach macro $macros {
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $::env(SYNTH_VT) {
-  read_lef $lef_dir/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+  read_lef $lef_dir/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
 }
 foreach macro $macros {
   read_lef $lef_dir/$macro.lef
@@ -43,7 +43,8 @@ read_rtl -top grosseto_tlb {*}[lmap source $sources {list $source}]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # inner stages and clock gating hints for the equivalence check
-synthesize -stages $out_dir/hints
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? [list -effort $::env(SYNTH_EFFORT)] : {}}]
+synthesize -stages $out_dir/hints {*}$effort
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt

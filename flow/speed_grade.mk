@@ -5,7 +5,12 @@
 SG_DIR ?= build/flow_1250
 SG_SDC = constraints/func_1250.sdc
 SG_CONFIG = signoff/grosseto_tlb_1250.toml
+# synthesis takes SLVT and the higher effort from the start: with the release's LVT and RVT and the
+# default effort, placement missed by 88 ps (r26)
+SG_SYNTH_VT = LVT RVT SLVT
+SG_SYNTH_EFFORT = high
 SG_VARS = FLOW_DIR=$(SG_DIR) FUNC_SDC=$(SG_SDC) SIGNOFF_CONFIG=$(SG_CONFIG) \
+  SYNTH_VT="$(SG_SYNTH_VT)" SYNTH_EFFORT=$(SG_SYNTH_EFFORT) \
   FLOW_RC_DIR=$(KIT_DIR) FLOW_DONT_USE=$(KIT_DIR)/banned_cells.txt BAN_LIST=$(KIT_DIR)/banned_cells.txt \
   EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250
 SG_MAKE = $(MAKE) --no-print-directory $(SG_VARS)

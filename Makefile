@@ -31,7 +31,8 @@ FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES) $(FLOW_R
 # a configuration may give its own wire RC folder and do-not-use list (see flow/settings.tcl)
 FLOW_RC_DIR ?=
 FLOW_DONT_USE ?=
-STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE)
+FLOW_CLOCK_BALANCE ?= 0
+STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_CLOCK_BALANCE=$(FLOW_CLOCK_BALANCE)
 
 # run one layout stage: $(call stage,script,checkpoint)
 define stage
@@ -112,27 +113,28 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 
 # continuous integration
-CI_DIR = build/ci
+CI_DIR ?= build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The early step has already held the same constraints to the placed netlist (constrained, exceptions, sdc).
 # On the routed design those three took 19 minutes, so CI leaves them to make signoff.
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
 CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
+# the speed grade beside them: its own sign-off groups on the sources, flow, early checks, layout checks and proof
+CI_SG_STEPS = sg-ci-function sg-finish sg-early sg-ci-layout sg-equivalence
 
-.PHONY: ci ci-function ci-layout signoff signoff-scripts release
+.PHONY: ci ci-function ci-layout ci-steps signoff signoff-scripts release
 
 ci-function:
-	signoff run signoff/grosseto_tlb.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
 
 # the routed layout: macros, supplies, opens, router markers, slack and electrical limits
 ci-layout: $(FLOW_DIR)/final.odb
-	signoff run signoff/grosseto_tlb.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_DIR)/layout
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(CI_DIR)/layout
 
 # each step runs even when one before it fails, so that one run shows every failure
-ci:
-	@mkdir -p $(CI_DIR)
+ci-steps:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=pass; \
 	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
@@ -140,6 +142,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the released block's steps and the speed grade's run side by side, each at half the threads
+CI_THREADS ?= 7
+ci:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_SG_STEPS)" THREADS=$(CI_THREADS) > $(CI_DIR)/speed_grade.log 2>&1 & sg=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)" THREADS=$(CI_THREADS) || status=1; \
+	wait $$sg || status=1; \
+	echo "speed grade:"; cat $(CI_DIR)/speed_grade.log; \
+	grep -h '^ci step\|passed, ' $(CI_DIR)/speed_grade.log; \
+	exit $$status
 
 # sign-off from a clean checkout: the level to GDS, the whole command, then the own measurements
 SIGNOFF_SCRIPTS = check-floorplan equivalence scan-shift bench-reset-x skew vt-share idle-power

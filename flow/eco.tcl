@@ -38,6 +38,12 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
+if {$post_route_balance} {
+  source [file dirname [info script]]/clock_balance.tcl
+  balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers
+  detailed_placement
+}
+
 # the tree stays as built
 set tree_cells {}
 foreach inst [$block getInsts] {

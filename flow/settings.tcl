@@ -46,6 +46,11 @@ set m9_width 1.6
 set m9_pitch 21.6
 
 # routing
+# leaf balance on the extracted wires before the post-route repair (off unless a configuration asks)
+set post_route_balance [expr {[info exists ::env(FLOW_CLOCK_BALANCE)] && $::env(FLOW_CLOCK_BALANCE) eq "1"}]
+set balance_early_limit 12.0
+set balance_buffer_delay 20.0
+set balance_max_buffers 3
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -10,9 +10,10 @@ SG_CONFIG = signoff/grosseto_tlb_1250.toml
 SG_SYNTH_VT = LVT RVT SLVT
 SG_SYNTH_EFFORT = high
 SG_VARS = FLOW_DIR=$(SG_DIR) FUNC_SDC=$(SG_SDC) SIGNOFF_CONFIG=$(SG_CONFIG) \
-  SYNTH_VT="$(SG_SYNTH_VT)" SYNTH_EFFORT=$(SG_SYNTH_EFFORT) \
+  SYNTH_VT="$(SG_SYNTH_VT)" SYNTH_EFFORT=$(SG_SYNTH_EFFORT) FLOW_CLOCK_BALANCE=1 \
   FLOW_RC_DIR=$(KIT_DIR) FLOW_DONT_USE=$(KIT_DIR)/banned_cells.txt BAN_LIST=$(KIT_DIR)/banned_cells.txt \
-  EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250
+  EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250 \
+  CI_DIR=build/ci_1250 CI_SIGNOFF_CHECKS=lock,design,bench TB_PERIOD=+period_ns=0.800
 SG_MAKE = $(MAKE) --no-print-directory $(SG_VARS)
 
 sg-%: $(KIT_FILES) FORCE

@@ -6,7 +6,7 @@ TB_CELLS = tb/cells/ICGx2_ASAP7_75t_L.v
 TB_FILES = tb/tlb_ref_model.sv tb/tlb_tb_pkg.sv tb/tlb_req_driver.sv tb/tlb_rsp_checker.sv \
   tb/tlb_axi_hub.sv tb/tlb_cmd_driver.sv tb/tlb_ring_driver.sv tb/grosseto_tlb_tb.sv
 TB_INCLUDES = tb/tlb_tests.svh
-TB_PERIOD = +period_ns=0.869
+TB_PERIOD ?= +period_ns=0.869
 TB_SEED ?= 1
 
 # one line per run, as design.json lists them

@@ -166,10 +166,11 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
-# The frozen block, then the ECO on its database with the kit update. Each sign-off run records its figures
-# in runs/signoff.csv. The frozen block's own checks, the ECO layout and its own checks run beside the frozen
-# sign-off run, which leaves them room in memory, and the ECO's sign-off run after it. The views of both
-# databases and the timing simulation of both netlists come last.
+# The frozen block, the ECO on its database with the kit update, and the 1.25 GHz speed grade. Each
+# sign-off run records its figures in runs/signoff.csv. The frozen block's own checks, the ECO layout,
+# the speed grade's layout and the own checks of both run beside the frozen sign-off run, which leaves
+# them room in memory; the ECO's and the speed grade's sign-off runs follow one at a time. The views of
+# the three databases and the timing simulation of the released netlists come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 # each whole run's longest checks and tool sessions, and the longest session against its time-out
@@ -198,8 +199,11 @@ signoff: $(FLOW_DIR)/final.odb
 	$(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_LOGS)/frozen_checks.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco-finish > $(SIGNOFF_LOGS)/eco_flow.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sg-finish > $(SIGNOFF_LOGS)/speed_grade_flow.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sg-checks > $(SIGNOFF_LOGS)/speed_grade_checks.log 2>&1 || status=1; \
 	wait; \
-	grep -h -i -E '^(own checks|eco checks)' $(SIGNOFF_LOGS)/frozen_checks.log $(SIGNOFF_LOGS)/eco_checks.log; \
+	grep -h -i -E '^(own checks|eco checks|speed grade checks)' $(SIGNOFF_LOGS)/frozen_checks.log $(SIGNOFF_LOGS)/eco_checks.log \
+	  $(SIGNOFF_LOGS)/speed_grade_checks.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/frozen.status)" = 0 ] || status=1; \
 	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb signoff/grosseto_tlb.toml > $(SIGNOFF_LOGS)/frozen_times.log 2>&1 || status=1; \
@@ -208,7 +212,11 @@ signoff: $(FLOW_DIR)/final.odb
 	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
 	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb_eco signoff/grosseto_tlb_eco.toml > $(SIGNOFF_LOGS)/eco_times.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/eco_times.log; \
-	$(MAKE) --no-print-directory views views-eco > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	signoff run $(SG_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/speed_grade.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/speed_grade.log; \
+	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb_1250 $(SG_CONFIG) > $(SIGNOFF_LOGS)/speed_grade_times.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/speed_grade_times.log; \
+	$(MAKE) --no-print-directory views views-eco sg-views > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
 	$(MAKE) --no-print-directory gls gls-eco > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
 	grep -h '^gls ' $(SIGNOFF_LOGS)/gls.log; \

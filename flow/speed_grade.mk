@@ -13,8 +13,16 @@ SG_VARS = FLOW_DIR=$(SG_DIR) FUNC_SDC=$(SG_SDC) SIGNOFF_CONFIG=$(SG_CONFIG) \
   SYNTH_VT="$(SG_SYNTH_VT)" SYNTH_EFFORT=$(SG_SYNTH_EFFORT) FLOW_CLOCK_BALANCE=1 \
   FLOW_RC_DIR=$(KIT_DIR) FLOW_DONT_USE=$(KIT_DIR)/banned_cells.txt BAN_LIST=$(KIT_DIR)/banned_cells.txt \
   EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250 \
-  CI_DIR=build/ci_1250 CI_SIGNOFF_CHECKS=lock,design,bench TB_PERIOD=+period_ns=0.800
+  CI_DIR=build/ci_1250 CI_SIGNOFF_CHECKS=lock,design,bench TB_PERIOD=+period_ns=0.800 \
+  VIEWS_NAME=speed_grade VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules
 SG_MAKE = $(MAKE) --no-print-directory $(SG_VARS)
 
 sg-%: $(KIT_FILES) FORCE
 	@$(SG_MAKE) SYNTH_DONT_USE="$$(tr '\n' ' ' < $(KIT_DIR)/banned_cells.txt)" $*
+
+# the own checks of the speed grade: the release's, and no instance of a banned cell
+SG_SIGNOFF_SCRIPTS = check-floorplan equivalence scan-shift bench-reset-x skew vt-share idle-power banned-cells
+.PHONY: sg-checks
+sg-checks:
+	@$(MAKE) --no-print-directory sg-signoff-scripts SIGNOFF_SCRIPTS="$(SG_SIGNOFF_SCRIPTS)" > $(SG_DIR)/checks.log 2>&1; \
+	  status=$$?; tail -n 1 $(SG_DIR)/checks.log | sed 's/^own checks/speed grade checks/'; exit $$status

@@ -62,8 +62,12 @@ $(VIEWS_BASE)_%.sdf $(VIEWS_DIR)/work/latency_%.txt &: $(VIEWS_BASE).spef $(FUNC
 # Each mode's constraints are read on the routed database and written back resolved, so that
 # nothing is sourced. Both sign-off corners are loaded, as in the layout flow, because the port
 # budgets take as reference the register nearest the mean clock arrival at every loaded corner.
-$(VIEWS_BASE)_%.sdc: constraints/%.sdc $(VIEWS_BASE).spef flow/views_timing.tcl
-	$(call views_session,flow/views_timing.tcl,sdc_$*,VIEWS_CORNERS="ss ff" VIEWS_SDC=$< VIEWS_WRITE_SDC=$@)
+# The functional view comes from the configuration's own functional SDC.
+$(VIEWS_BASE)_func.sdc: $(FUNC_SDC) $(VIEWS_BASE).spef flow/views_timing.tcl
+	$(call views_session,flow/views_timing.tcl,sdc_func,VIEWS_CORNERS="ss ff" VIEWS_SDC=$< VIEWS_WRITE_SDC=$@)
+
+$(VIEWS_BASE)_shift.sdc: constraints/shift.sdc $(VIEWS_BASE).spef flow/views_timing.tcl
+	$(call views_session,flow/views_timing.tcl,sdc_shift,VIEWS_CORNERS="ss ff" VIEWS_SDC=$< VIEWS_WRITE_SDC=$@)
 
 # read the views back against the netlist's ports
 VIEWS_CHECK = tclsh scripts/check_views.tcl --netlist $(VIEWS_BASE).v

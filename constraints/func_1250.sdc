@@ -1,7 +1,6 @@
 # times in ps, capacitance in fF
-# The 1.25 GHz speed grade: the release's functional-mode constraints (func.sdc) with the core
-# clock at 800 ps and the budgets that follow it (scan 40% and reset 50% of the period). Keep the
-# two files alike in every other line.
+# the speed grade's functional constraints, as func.sdc but for the 800 ps core clock and the
+# scan and reset budgets that follow it (40% and 50% of the period)
 
 # clocks
 create_clock -name clk -period 800 [get_ports clk]

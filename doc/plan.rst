@@ -563,3 +563,16 @@ The frozen block is built and signed off with the kit as installed. The update i
 Its exit criteria are zero banned instances, every target of the specification met at the raised capacitance, outline, pins and macros unchanged, and a count of instances added, removed and resized against the frozen database.
 
 Two margins are kept for it at the frozen sign-off. About a quarter of a watched stage is wire, and 12% more capacitance on that part costs about 25 ps, so about 30 ps of setup slack is kept at the frozen sign-off. Free area is kept around the merge and bank compare trees, which favour the wide complex cells that the update bans, so their replacements can be placed beside them.
+
+1.25 GHz speed grade
+--------------------
+
+The speed grade is the same block at a core clock of 800 ps, built from the frozen RTL on the updated kit and dropped into the released block's place in the GPU floorplan: the same outline and the same pins in the same order. The 93 banned cells are left out from synthesis on, and every estimate and extraction uses the raised capacitance. Everything else in the specification holds as for the release, and the speed grade's limits differ from the release's only in the period.
+
+At SS with 5% derates and 26 ps of uncertainty a stage has 774 ps. The request and response ports keep their 390 ps outside, which leaves about 384 ps inside, and the AXI and command ports their 435 ps, which leaves about 339 ps. These budgets are wire to far blocks, so they stay absolute and take all of the shorter period from the inside. The scan ports keep 40% of the period (320 ps) and the reset 50% (400 ps). Placed timing must be within 40 ps of the period before routing starts.
+
+The speed grade needs no RTL change. With the release's synthesis settings (LVT and RVT, default effort) placement missed by 88 ps, across the walkers' next-state logic, the SRAM read and compare, the crossbar grant and the reset gate of ``axi_arvalid``. Synthesis at its higher effort with SLVT cells allowed from the start brought that to 27 ps, and the flow's own repair closed it after routing. The SLVT share rises to about 22% of cells against the specification's 28%.
+
+The clock tree is the release's, balanced on placement estimates. At the higher capacitance a few leaves came far from the mean once extracted, so the speed grade's post-route stage balances leaves again on the extracted wires, and delays every leaf driver whose registers come more than 12 ps early by one to three clock buffers. Late leaves are not moved, because moving a leaf driver one level up took it 40 to 75 ps earlier. Macro placement, the floorplan inside the outline and the power grid are the release's.
+
+Power grows with the clock, and the static IR drop of the release (2.79%) rises with it. The IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release.

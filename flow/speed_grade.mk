@@ -1,7 +1,5 @@
-# The 1.25 GHz speed grade: the released RTL and flow, built in a folder of its own from synthesis on
-# with the kit update's do-not-use cells and raised wire capacitance, in the released outline, and
-# timed with the 800 ps constraints. 'make sg-TARGET' runs any flow or measurement target on it,
-# such as sg-place, sg-finish, sg-skew or sg-early.
+# the 1.25 GHz speed grade, in a folder of its own, on the kit update from synthesis on
+# (make sg-place, sg-finish, sg-skew, sg-early and any other target)
 SG_DIR ?= build/flow_1250
 SG_SDC = constraints/func_1250.sdc
 SG_CONFIG = signoff/grosseto_tlb_1250.toml

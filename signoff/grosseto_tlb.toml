@@ -1,9 +1,7 @@
 include = "signoff/grosseto_tlb.limits.toml"
 design = "design.json"
-# Each tool session of the command stops after 60 minutes times patience. The constraint audit of
-# the routed block (sdc, constrained, exceptions, clocks) is the longest session: 28 to 30 minutes
-# on the release runs r21 and r24, and about 1.5 times that on a slower machine
-# (runs/r25_audit_time.rst). Twice the time-out keeps it under half of it on either.
+# each tool session stops after 60 minutes times patience; the constraint audit, the longest, took
+# 28 to 31 minutes in the release runs and about 1.5 times that on a slower machine (r25)
 patience = 2
 
 [files]

@@ -1,8 +1,8 @@
 include = "signoff/grosseto_tlb_1250.limits.toml"
 name = "grosseto_tlb_1250"
 design = "design_1250.json"
-# the constraint audit of a database of this size took 28 to 43 minutes on the released ones
-# (runs/r25_audit_time.rst); three times the 60-minute time-out keeps it under half of it
+# each tool session stops after 60 minutes times patience; the constraint audit of a database of
+# this size took 28 to 43 minutes in the release runs (r25)
 patience = 3
 
 [vars]

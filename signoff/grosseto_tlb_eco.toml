@@ -1,12 +1,9 @@
 include = "signoff/grosseto_tlb.limits.toml"
 name = "grosseto_tlb_eco"
 design = "design.json"
-# Each tool session of the command stops after 60 minutes times patience. The constraint audit of
-# the ECO database is the longest session: 34 to 43 minutes on the release runs r22 and r24, and
-# more than 60 on a machine about 1.5 times slower, where it timed out. It takes about 1.6 times the
-# frozen block's because the timer carries 1.6 times as many arrivals after the ECO's repair of the
-# walkers' next-state logic (runs/r25_audit_time.rst). Three times the time-out keeps it under
-# half of it on either machine.
+# each tool session stops after 60 minutes times patience; the constraint audit, the longest, took
+# 34 to 43 minutes in the release runs and ran past 60 on a slower machine, because the timer holds
+# 1.6 times the frozen block's arrivals after the repair of the walkers' next-state logic (r25)
 patience = 3
 
 [vars]

@@ -261,3 +261,32 @@ The views of the release runs r21 and r22 (``make views`` and ``make views-eco``
      - read whole by the timing simulation, every cell matched (not part of the views check)
 
 ``make views-check-selftest`` caught all 9 broken views on the frozen block's views of the release run r21.
+
+The 1.25 GHz speed grade
+------------------------
+
+The speed grade is a third database of the same block for a core clock of 800 ps. It takes the released block's place: the outline, the pins, their order and their shapes are the same, and sign-off's frozen check holds them to the frozen block's final layout. It is built on the updated kit, so the top must use it with the updated kit, as the ECO database. Clocks, resets, scan and the ring are as above, and the port budgets are the same but for the two that follow the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release, 869 ps
+     - Speed grade, 800 ps
+   * - Request and response, input and output
+     - 390 ps
+     - 390 ps
+   * - AXI4 and command, input and output
+     - 435 ps
+     - 435 ps
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 30, functional mode
+     - 347.6 ps (40%)
+     - 320 ps (40%)
+   * - ``rst_n``
+     - 434.5 ps (50%)
+     - 400 ps (50%)
+   * - Ring, and chain 31
+     - 4.0 ns
+     - 4.0 ns
+
+``make sg-views`` writes its views into ``build/views/speed_grade``, extracted with the kit update's rules, with the functional SDC from ``constraints/func_1250.sdc``, and checks them as above. From the database of run r28, the minimum period of ``clk`` in its models is 759.6 ps at SS, 602.1 ps at TT and 534.9 ps at FF. The macro placement, the grid and the supply pins are the release's. Its clock tree has more buffers at the leaves (post-route balance), and its insertion delay is in its own models.

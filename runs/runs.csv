@@ -24,3 +24,5 @@ r22,d8fddc8,56,ECO on the kit update in the same release run,74031,101286,40439,
 r26,d8fddc8 at 800 ps on the kit update,56,placed,75109,87369,39233,313.47 x 208.98,0.62,8.2,-87.9,-13542.2,not run,not run,not run,r26_speed_grade_trial.rst
 r27,d8fddc8 at 800 ps on the kit update with SLVT and high effort,56,placed,73699,93625,39563,313.47 x 208.98,0.63,17.5,-27.3,-84.5,not run,not run,not run,r26_speed_grade_trial.rst
 r28,d8fddc8 at 800 ps on the kit update with SLVT and high effort,56,routed with the post-route leaf balance,73699,not run,not run,313.47 x 208.98,not run,21.6,40.7,0.0,9.7,0,not run,r28_speed_grade_layout.rst
+r29,d8fddc8,56,make release 1.0.1 from a clean checkout (frozen),74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r29_release_1_0_1.rst
+r30,d8fddc8,56,ECO on the kit update in the release 1.0.1 run,74031,101286,40439,313.47 x 208.98,0.640,8.4,23.1,0.0,10.1,0,0,r29_release_1_0_1.rst

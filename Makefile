@@ -27,12 +27,12 @@ define input_hash
 endef
 
 FLOW_RC_FILES = $(if $(FLOW_RC_DIR),$(FLOW_RC_DIR)/setRC.tcl $(FLOW_RC_DIR)/rcx_patterns.rules)
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES) $(FLOW_RC_FILES) $(FLOW_DONT_USE)
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES) $(FLOW_RC_FILES) $(FLOW_DONT_USE) $(FLOW_SETTINGS)
 # a configuration may give its own wire RC folder and do-not-use list (see flow/settings.tcl)
 FLOW_RC_DIR ?=
 FLOW_DONT_USE ?=
-FLOW_CLOCK_BALANCE ?= 0
-STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_CLOCK_BALANCE=$(FLOW_CLOCK_BALANCE)
+FLOW_SETTINGS ?=
+STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 # run one layout stage: $(call stage,script,checkpoint)
 define stage

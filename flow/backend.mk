@@ -14,7 +14,7 @@ $(FLOW_DIR)/10_routed.odb: $(FLOW_DIR)/route.hash
 	@grep -h "^route:\|Violations left" $(FLOW_DIR)/logs/10_routed.log
 
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/10_routed.odb FORCE
-	$(call input_hash,$(FLOW_DIR)/10_routed.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl,$(FLOW_CLOCK_BALANCE))
+	$(call input_hash,$(FLOW_DIR)/10_routed.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_balance.tcl)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/eco.hash
 	$(call stage,flow/eco.tcl,11_eco)
 	@grep -h "^eco:" $(FLOW_DIR)/logs/11_eco.log

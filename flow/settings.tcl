@@ -47,7 +47,7 @@ set m9_pitch 21.6
 
 # routing
 # leaf balance on the extracted wires before the post-route repair (off unless a configuration asks)
-set post_route_balance [expr {[info exists ::env(FLOW_CLOCK_BALANCE)] && $::env(FLOW_CLOCK_BALANCE) eq "1"}]
+set post_route_balance 0
 set balance_early_limit 12.0
 set balance_buffer_delay 20.0
 set balance_max_buffers 3
@@ -60,3 +60,8 @@ set scan_chains_core 31
 set scan_chain_ring 31
 set scan_chain_max 800
 set placed_utilization_max 0.70
+
+# a configuration's own settings, read last
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -28,7 +28,7 @@ proc clock_leaves {} {
   return $leaves
 }
 
-proc balance_clock_leaves {early_limit buffer_delay max_buffers} {
+proc balance_clock_leaves {early_limit buffer_delay max_buffers {round 1}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   sta::find_timing_cmd 1
@@ -68,10 +68,10 @@ proc balance_clock_leaves {early_limit buffer_delay max_buffers} {
     set box [$inst getBBox]
     for {set step 0} {$step < $buffers} {incr step} {
       set feed [$input getNet]
-      set buffer [odb::dbInst_create $block $buffer_master clkbuf_skew_$index]
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_skew${round}_$index]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_skew_$index]
+      set net [odb::dbNet_create $block clknet_skew${round}_$index]
       $net setSigType CLOCK
       $input disconnect
       [$buffer findITerm A] connect $feed

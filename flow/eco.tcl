@@ -32,17 +32,42 @@ proc net_pins {net} {
   }
   lsort $pins
 }
+# Leaf balance on the extracted wires, each round routed and extracted before the next and before the
+# repair, so that the repair's hold fixes see the final clock arrivals.
+if {$post_route_balance} {
+  source [file dirname [info script]]/clock_balance.tcl
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set clock_before [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set clock_before [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+    balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers $round
+    detailed_placement
+    set touched 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set name [$net getName]
+      if {[dict exists $clock_before $name] && [dict get $clock_before $name] eq [net_pins $net]} continue
+      if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+    puts "eco: balance round $round changed $touched nets"
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $report_dir/eco_balance_drc.rpt -droute_end_iter 64 -verbose 1
+    load_extracted
+  }
+}
+
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before [$net getName] [net_pins $net]
 }
 
-if {$post_route_balance} {
-  source [file dirname [info script]]/clock_balance.tcl
-  balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers
-  detailed_placement
-}
 
 # the tree stays as built
 set tree_cells {}
@@ -84,8 +109,9 @@ global_route -end_incremental -allow_congestion
 unset_dont_touch $tree_cells
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# functional mode on the new wires
 load_extracted
+
+# functional mode on the new wires
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max > $report_dir/eco_wns.rpt
 report_worst_slack -min > $report_dir/eco_hold.rpt

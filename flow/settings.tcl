@@ -48,6 +48,7 @@ set m9_pitch 21.6
 # routing
 # leaf balance on the extracted wires before the post-route repair (off unless a configuration asks)
 set post_route_balance 0
+set balance_rounds 1
 set balance_early_limit 12.0
 set balance_buffer_delay 20.0
 set balance_max_buffers 3

@@ -289,4 +289,4 @@ The speed grade is a third database of the same block for a core clock of 800 ps
      - 4.0 ns
      - 4.0 ns
 
-``make sg-views`` writes its views into ``build/views/speed_grade``, extracted with the kit update's rules, with the functional SDC from ``constraints/func_1250.sdc``, and checks them as above. From the database of run r28, the minimum period of ``clk`` in its models is 759.6 ps at SS, 602.1 ps at TT and 534.9 ps at FF. The macro placement, the grid and the supply pins are the release's. Its clock tree has more buffers at the leaves (post-route balance), and its insertion delay is in its own models.
+``make sg-views`` writes its views into ``build/views/speed_grade``, extracted with the kit update's rules, with the functional SDC from ``constraints/func_1250.sdc``, and checks them as above. From the database of run r28, the minimum period of ``clk`` in its models is 759.6 ps at SS, 602.1 ps at TT and 534.9 ps at FF. The macro placement and the supply pins on M8 and M9 are the release's. Its M5 straps stand at half the release's pitch, its clock tree has more buffers at the leaves (post-route balance), and its insertion delay is in its own models. The model figures above come from the database of run r28, before those two changes, and are rebuilt by ``make sg-views``.

@@ -573,6 +573,6 @@ At SS with 5% derates and 26 ps of uncertainty a stage has 774 ps. The request a
 
 The speed grade needs no RTL change. With the release's synthesis settings (LVT and RVT, default effort) placement missed by 88 ps, across the walkers' next-state logic, the SRAM read and compare, the crossbar grant and the reset gate of ``axi_arvalid``. Synthesis at its higher effort with SLVT cells allowed from the start brought that to 27 ps, and the flow's own repair closed it after routing. The SLVT share rises to about 22% of cells against the specification's 28%.
 
-The clock tree is the release's, balanced on placement estimates. At the higher capacitance a few leaves came far from the mean once extracted, so the speed grade's post-route stage balances leaves again on the extracted wires, and delays every leaf driver whose registers come more than 12 ps early by one to three clock buffers. Late leaves are not moved, because moving a leaf driver one level up took it 40 to 75 ps earlier. Macro placement, the floorplan inside the outline and the power grid are the release's.
+The clock tree is the release's, balanced on placement estimates. At the higher capacitance a few leaves came far from the mean once extracted, so the speed grade's post-route stage balances leaves again on the extracted wires, in two rounds, each routed and extracted before the next and before the repair. A round delays every leaf driver whose registers come more than 12 ps before the mean by one to three clock buffers. Late leaves are not moved, because moving a leaf driver one level up took it 40 to 75 ps earlier. Macro placement and the floorplan inside the outline are the release's.
 
-Power grows with the clock, and the static IR drop of the release (2.79%) rises with it. The IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release.
+Power grows with the clock. The sign-off power of the speed grade is 206 mW against the release's 191 mW, and its IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release. With the release's grid the VDD drop was 3.01%, all of it at the VMID table's two small SRAMs: the 64x21 macro is 5.5 um wide and took its current through the one VDD strap on M5 that crossed it. The speed grade's M5 straps stand at 2.7 um, half the release's pitch, and the drop is 1.70%. The M8 and M9 straps, which are the supply pins, are the release's.

@@ -26,3 +26,6 @@ r27,d8fddc8 at 800 ps on the kit update with SLVT and high effort,56,placed,7369
 r28,d8fddc8 at 800 ps on the kit update with SLVT and high effort,56,routed with the post-route leaf balance,73699,not run,not run,313.47 x 208.98,not run,21.6,40.7,0.0,9.7,0,not run,r28_speed_grade_layout.rst
 r29,d8fddc8,56,make release 1.0.1 from a clean checkout (frozen),74031,97888,39967,313.47 x 208.98,0.640,8.4,39.9,0.0,9.9,0,0,r29_release_1_0_1.rst
 r30,d8fddc8,56,ECO on the kit update in the release 1.0.1 run,74031,101286,40439,313.47 x 208.98,0.640,8.4,23.1,0.0,10.1,0,0,r29_release_1_0_1.rst
+r31,d8fddc8 at 800 ps on the kit update,56,sign-off run (failed on IR 3.01%),73657,not run,not run,313.47 x 208.98,not run,21.6,47.4,0.0,8.5,0,0,r31_speed_grade_signoff.rst
+r32,d8fddc8 at 800 ps on the kit update with M5 straps at 2.7 um,56,sign-off run (PASS; own skew 61.2 ps),73657,not run,not run,313.47 x 208.98,0.627,not run,38.2,0.0,7.4,0,0,r32_speed_grade_signoff_pass.rst
+r33,d8fddc8 at 800 ps on the kit update with two balance rounds,56,routed; sign-off slack and electrical groups,73657,not run,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,not run,r32_speed_grade_signoff_pass.rst

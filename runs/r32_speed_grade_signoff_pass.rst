@@ -43,6 +43,10 @@ repair.
      - +36.2 ps, +9.4 ps
      - +41.6 ps, +9.2 ps (slack and electrical groups only)
 
+On r33's database every own check passed (``make sg-checks``): floorplan and scan, equivalence with
+the RTL, 32 scan chains, the four-state reset check, skew 54.5/33.6 ps, SLVT 18.4%, idle power 4.2%
+(1.259 against 29.933 mW) and no banned instance.
+
 A second round after the repair fixed the skew but moved clocks under hold fixes that were already
 placed. With both rounds ahead of the repair, the repair sees the final arrivals. The whole sign-off
 run on r33's database has not been run: its setup and hold lie within the record's 2% of r32's, and

@@ -49,5 +49,5 @@ the RTL, 32 scan chains, the four-state reset check, skew 54.5/33.6 ps, SLVT 18.
 
 A second round after the repair fixed the skew but moved clocks under hold fixes that were already
 placed. With both rounds ahead of the repair, the repair sees the final arrivals. The whole sign-off
-run on r33's database has not been run: its setup and hold lie within the record's 2% of r32's, and
-its IR drop was not measured, on the same grid as r32's.
+run on r33's database was not run in r32's session; it is r34 (``runs/r34_speed_grade_signoff.rst``),
+whose hold slack (9.2 ps) differs from r32's recorded 7.4 ps by more than the record's 2%.

@@ -29,3 +29,4 @@ r30,d8fddc8,56,ECO on the kit update in the release 1.0.1 run,74031,101286,40439
 r31,d8fddc8 at 800 ps on the kit update,56,sign-off run (failed on IR 3.01%),73657,not run,not run,313.47 x 208.98,not run,21.6,47.4,0.0,8.5,0,0,r31_speed_grade_signoff.rst
 r32,d8fddc8 at 800 ps on the kit update with M5 straps at 2.7 um,56,sign-off run (PASS; own skew 61.2 ps),73657,not run,not run,313.47 x 208.98,0.627,not run,38.2,0.0,7.4,0,0,r32_speed_grade_signoff_pass.rst
 r33,d8fddc8 at 800 ps on the kit update with two balance rounds,56,routed; sign-off slack and electrical groups,73657,not run,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,not run,r32_speed_grade_signoff_pass.rst
+r34,d8fddc8 at 800 ps on the kit update with two balance rounds,56,sign-off run (PASS) on r33's database,73657,not run,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,0,r34_speed_grade_signoff.rst

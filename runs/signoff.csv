@@ -53,20 +53,20 @@ grosseto_tlb_1250,bench_workload_from_ns,5383.7
 grosseto_tlb_1250,bench_workload_reads_per_cycle,0.15
 grosseto_tlb_1250,bench_workload_responses_per_cycle,2.419
 grosseto_tlb_1250,bench_workload_to_ns,10183.7
-grosseto_tlb_1250,cell_area_um2,14590.1
+grosseto_tlb_1250,cell_area_um2,14600.9
 grosseto_tlb_1250,core_area_um2,62828.6
 grosseto_tlb_1250,die_area_um2,65509
 grosseto_tlb_1250,excepted_endpoints,404
 grosseto_tlb_1250,exceptions,10
-grosseto_tlb_1250,hold_slack_ns,0.007362
+grosseto_tlb_1250,hold_slack_ns,0.009212
 grosseto_tlb_1250,max_delays_ns,10.8
 grosseto_tlb_1250,period_ns,0.8
-grosseto_tlb_1250,power_mw,205.487
-grosseto_tlb_1250,setup_slack_ns,0.038157
+grosseto_tlb_1250,power_mw,205.63
+grosseto_tlb_1250,setup_slack_ns,0.0416
 grosseto_tlb_1250,synth_cells,73657
 grosseto_tlb_1250,timed_endpoints,94906
 grosseto_tlb_1250,walk_occupancy_cycles,415.352
-grosseto_tlb_1250,wire_length_um,1.07107e+06
+grosseto_tlb_1250,wire_length_um,1.07119e+06
 grosseto_tlb_eco,bench_hit_latency_cycles,6
 grosseto_tlb_eco,bench_hit_latency_stream_cycles,6
 grosseto_tlb_eco,bench_hits_per_cycle,4

@@ -95,19 +95,22 @@ early: $(FLOW_DIR)/7_placed.odb
 check-floorplan: $(FLOW_DIR)/7_placed.odb
 	LAYOUT_DEF=$(FLOW_DIR)/7_placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
-# layout pictures, placed and final
+# layout pictures, placed and final (each configuration names its own files)
+PICTURE_PLACED ?= runs/placed.png
+PICTURE_FINAL ?= runs/final.png
+PICTURE_UNITS ?= runs/units.png
 picture: $(FLOW_DIR)/7_placed.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_placed.def LAYOUT_IMAGE=runs/placed.png IMAGE_WIDTH=480 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_placed.def LAYOUT_IMAGE=$(PICTURE_PLACED) IMAGE_WIDTH=480 \
 	  openroad -exit -no_init scripts/layout_image.tcl
 
 picture-final: $(FLOW_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_IMAGE=runs/final.png IMAGE_WIDTH=960 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_IMAGE=$(PICTURE_FINAL) IMAGE_WIDTH=960 \
 	  openroad -exit -no_init scripts/layout_image.tcl
 
 # the README's picture: the routed cells before fill, coloured by unit, with the SRAMs and the pins
 PYTHON_EXE ?= python3
 picture-units: $(FLOW_DIR)/11_eco.odb
-	$(PYTHON_EXE) scripts/unit_picture.py --platform $(PLATFORM_DIR) --width 960 $(FLOW_DIR)/11_eco.def runs/units.png
+	$(PYTHON_EXE) scripts/unit_picture.py --platform $(PLATFORM_DIR) --width 960 $(FLOW_DIR)/11_eco.def $(PICTURE_UNITS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.hash $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports

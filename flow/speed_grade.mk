@@ -12,7 +12,8 @@ SG_VARS = FLOW_DIR=$(SG_DIR) FUNC_SDC=$(SG_SDC) SIGNOFF_CONFIG=$(SG_CONFIG) \
   FLOW_RC_DIR=$(KIT_DIR) FLOW_DONT_USE=$(KIT_DIR)/banned_cells.txt BAN_LIST=$(KIT_DIR)/banned_cells.txt \
   EQ_DIR=build/eq_1250 SCAN_DIR=build/scan_1250 POWER_DIR=build/power_1250 \
   CI_DIR=build/ci_1250 CI_SIGNOFF_CHECKS=lock,design,bench TB_PERIOD=+period_ns=0.800 \
-  VIEWS_NAME=speed_grade VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules
+  VIEWS_NAME=speed_grade VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules \
+  PICTURE_PLACED=runs/placed_1250.png PICTURE_FINAL=runs/final_1250.png PICTURE_UNITS=runs/units_1250.png
 SG_MAKE = $(MAKE) --no-print-directory $(SG_VARS)
 
 sg-%: $(KIT_FILES) FORCE

@@ -173,7 +173,7 @@ signoff-scripts:
 # sign-off run records its figures in runs/signoff.csv. The frozen block's own checks, the ECO layout,
 # the speed grade's layout and the own checks of both run beside the frozen sign-off run, which leaves
 # them room in memory; the ECO's and the speed grade's sign-off runs follow one at a time. The views of
-# the three databases and the timing simulation of the released netlists come last.
+# the three databases and the timing simulation of the three routed netlists come last.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 # each whole run's longest checks and tool sessions, and the longest session against its time-out
@@ -221,11 +221,11 @@ signoff: $(FLOW_DIR)/final.odb
 	tail -n 1 $(SIGNOFF_LOGS)/speed_grade_times.log; \
 	$(MAKE) --no-print-directory views views-eco sg-views > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
-	$(MAKE) --no-print-directory gls gls-eco > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory gls gls-eco sg-gls > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
 	grep -h '^gls ' $(SIGNOFF_LOGS)/gls.log; \
 	exit $$status
 
-# make signoff with the release bars in place of recording: both databases rebuilt from a clean
+# make signoff with the release bars in place of recording: the three databases rebuilt from a clean
 # checkout, and each sign-off run compared with the committed record (nothing may be open)
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

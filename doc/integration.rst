@@ -289,4 +289,31 @@ The speed grade is a third database of the same block for a core clock of 800 ps
      - 4.0 ns
      - 4.0 ns
 
-``make sg-views`` writes its views into ``build/views/speed_grade``, extracted with the kit update's rules, with the functional SDC from ``constraints/func_1250.sdc``, and checks them as above. From the database of run r28, the minimum period of ``clk`` in its models is 759.6 ps at SS, 602.1 ps at TT and 534.9 ps at FF. The macro placement and the supply pins on M8 and M9 are the release's. Its M5 straps stand at half the release's pitch, its clock tree has more buffers at the leaves (post-route balance), and its insertion delay is in its own models. The model figures above come from the database of run r28, before those two changes, and are rebuilt by ``make sg-views``.
+``make sg-views`` writes its views into ``build/views/speed_grade``, extracted with the kit update's rules, with the functional SDC from ``constraints/func_1250.sdc``, one corner a session as above, and checks them as above. The macro placement and the supply pins on M8 and M9 are the release's. Its M5 straps stand at half the release's pitch, and its clock tree has more buffers at the leaves (two rounds of post-route balance), so its insertion delay is longer than the release's; its models carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - Model
+     - ``clk`` minimum period
+     - ``req0_valid`` setup, hold
+     - ``rsp0_valid`` clock to output, rising
+     - ``clk`` insertion delay
+   * - SS, 0.63 V, 100 C
+     - 763.9 ps
+     - -50.9, 222.4 ps
+     - 499.5 to 526.2 ps
+     - 285.7 to 359.7 ps
+   * - TT, 0.70 V, 25 C
+     - 599.7 ps
+     - -48.2, 167.8 ps
+     - 368.8 to 387.6 ps
+     - 214.8 to 267.3 ps
+   * - FF, 0.77 V, 0 C
+     - 532.1 ps
+     - -45.7, 135.1 ps
+     - 294.8 to 309.1 ps
+     - 173.9 to 218.3 ps
+
+The figures come from the speed grade's views of the release run r37 (``make release`` at 38a8fbd), read as for the release's table. At SS the model's minimum period leaves 36.1 ps under 800 ps. Against the release's frozen block, the insertion delay is about 26 ps longer at SS and the input hold about 3 ps larger, so a top that takes the speed grade in the released block's place balances its clock to the speed grade's own models, not to the release's.

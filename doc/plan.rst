@@ -571,8 +571,10 @@ The speed grade is the same block at a core clock of 800 ps, built from the froz
 
 At SS with 5% derates and 26 ps of uncertainty a stage has 774 ps. The request and response ports keep their 390 ps outside, which leaves about 384 ps inside, and the AXI and command ports their 435 ps, which leaves about 339 ps. These budgets are wire to far blocks, so they stay absolute and take all of the shorter period from the inside. The scan ports keep 40% of the period (320 ps) and the reset 50% (400 ps). Placed timing must be within 40 ps of the period before routing starts.
 
-The speed grade needs no RTL change. With the release's synthesis settings (LVT and RVT, default effort) placement missed by 88 ps, across the walkers' next-state logic, the SRAM read and compare, the crossbar grant and the reset gate of ``axi_arvalid``. Synthesis at its higher effort with SLVT cells allowed from the start brought that to 27 ps, and the flow's own repair closed it after routing. The SLVT share rises to about 22% of cells against the specification's 28%.
+The speed grade needs no RTL change. With the release's synthesis settings (LVT and RVT, default effort) placement missed by 88 ps, across the walkers' next-state logic, the SRAM read and compare, the crossbar grant and the reset gate of ``axi_arvalid``. Synthesis at its higher effort with SLVT cells allowed from the start brought that to 27 ps, and the flow's own repair closed it after routing. The SLVT share rises to 18.4% of cells (r33) against the specification's 28%.
 
 The clock tree is the release's, balanced on placement estimates. At the higher capacitance a few leaves came far from the mean once extracted, so the speed grade's post-route stage balances leaves again on the extracted wires, in two rounds, each routed and extracted before the next and before the repair. A round delays every leaf driver whose registers come more than 12 ps before the mean by one to three clock buffers. Late leaves are not moved, because moving a leaf driver one level up took it 40 to 75 ps earlier. Macro placement and the floorplan inside the outline are the release's.
 
 Power grows with the clock. The sign-off power of the speed grade is 206 mW against the release's 191 mW, and its IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release. With the release's grid the VDD drop was 3.01%, all of it at the VMID table's two small SRAMs: the 64x21 macro is 5.5 um wide and took its current through the one VDD strap on M5 that crossed it. The speed grade's M5 straps stand at 2.7 um, half the release's pitch, and the drop is 1.70%. The M8 and M9 straps, which are the supply pins, are the release's.
+
+Margins of the speed grade, as sign-off and the own checks measure them on its final database (runs r33 and r34, equal to the release run's): setup +41.6 ps at SS (5.2% of the period) beyond the 26 ps uncertainty and the 5% derates, and hold +9.2 ps at FF beyond the 8 ps uncertainty. The release kept about 30 ps of setup for the kit update; the speed grade is already built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the SRAM views, which are typical only and timed with a 10% derate. Clock skew is 54.5 ps at SS against 60 ps, which leaves 5.5 ps and is the smallest margin: a change to the tree or to the leaves' loads needs the skew check before anything else. IR drop is 1.70% against 3%, the SLVT share 18.4% against 28%, idle power 4.2% against 15%, and utilization 62.7% after placement. Inside the top, the speed grade's timing models give ``clk`` a minimum period below 800 ps at every corner (Grosseto-TLB integration, The 1.25 GHz speed grade).

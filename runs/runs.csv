@@ -30,3 +30,7 @@ r31,d8fddc8 at 800 ps on the kit update,56,sign-off run (failed on IR 3.01%),736
 r32,d8fddc8 at 800 ps on the kit update with M5 straps at 2.7 um,56,sign-off run (PASS; own skew 61.2 ps),73657,not run,not run,313.47 x 208.98,0.627,not run,38.2,0.0,7.4,0,0,r32_speed_grade_signoff_pass.rst
 r33,d8fddc8 at 800 ps on the kit update with two balance rounds,56,routed; sign-off slack and electrical groups,73657,not run,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,not run,r32_speed_grade_signoff_pass.rst
 r34,d8fddc8 at 800 ps on the kit update with two balance rounds,56,sign-off run (PASS) on r33's database,73657,not run,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,0,r34_speed_grade_signoff.rst
+r35,d8fddc8,56,make release 1.1 from a clean checkout (frozen),74031,97888,not run,313.47 x 208.98,0.622,8.4,39.9,0.0,9.9,0,0,r35_release_1_1.rst
+r36,d8fddc8,56,ECO on the kit update in the release 1.1 run,74031,101286,not run,313.47 x 208.98,0.622,8.4,23.1,0.0,10.1,0,0,r35_release_1_1.rst
+r37,d8fddc8 at 800 ps on the kit update with two balance rounds,56,speed grade in the release 1.1 run,73657,100140,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,0,r35_release_1_1.rst
+r38,d8fddc8 at 800 ps on the kit update with two balance rounds,56,timing simulation of the release 1.1 speed grade netlist (26 of 26 pass),73657,100140,not run,313.47 x 208.98,0.627,18.4,not run,not run,not run,not run,not run,r35_release_1_1.rst

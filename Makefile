@@ -32,7 +32,7 @@ FLOW_COMMON = flow/load.tcl flow/settings.tcl $(FUNC_SDC) $(HOOK_FILES) $(FLOW_R
 FLOW_RC_DIR ?=
 FLOW_DONT_USE ?=
 FLOW_SETTINGS ?=
-STAGE_ENV = NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
+STAGE_ENV = NETLIST=$(NETLIST) PLACE_INPUT=$(PLACE_INPUT) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_RC_DIR=$(FLOW_RC_DIR) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 # run one layout stage: $(call stage,script,checkpoint)
 define stage
@@ -47,11 +47,12 @@ $(FLOW_DIR)/synth.hash: $(RTL_LIST) $(RTL_FILES) FORCE
 
 synth: $(NETLIST)
 
-# floorplan, power grid, scan flops
+# floorplan, power grid, scan flops (a configuration with another outline has its own floorplan)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 $(FLOW_DIR)/floorplan.hash: $(NETLIST) FORCE
-	$(call input_hash,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl)
+	$(call input_hash,$(NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT))
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash
-	$(call stage,flow/floorplan.tcl,2_floorplan)
+	$(call stage,$(FLOORPLAN_SCRIPT),2_floorplan)
 
 $(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call input_hash,$(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl)
@@ -78,8 +79,16 @@ $(FLOW_DIR)/stitch.hash: $(FLOW_DIR)/5_global.odb FORCE
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/stitch.hash
 	$(call stage,flow/scan_stitch.tcl,6_stitch)
 
-$(FLOW_DIR)/place.hash: $(FLOW_DIR)/6_stitch.odb FORCE
-	$(call input_hash,$(FLOW_DIR)/6_stitch.odb $(FLOW_COMMON) flow/place.tcl)
+# spare cells, where the configuration's settings ask for them, go in ahead of legal placement
+SPARE_CELLS ?= 0
+PLACE_INPUT = $(if $(filter 1,$(SPARE_CELLS)),6_spare,6_stitch)
+$(FLOW_DIR)/spare.hash: $(FLOW_DIR)/6_stitch.odb FORCE
+	$(call input_hash,$(FLOW_DIR)/6_stitch.odb $(FLOW_COMMON) flow/spare_cells.tcl)
+$(FLOW_DIR)/6_spare.odb: $(FLOW_DIR)/spare.hash
+	$(call stage,flow/spare_cells.tcl,6_spare)
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/$(PLACE_INPUT).odb FORCE
+	$(call input_hash,$(FLOW_DIR)/$(PLACE_INPUT).odb $(FLOW_COMMON) flow/place.tcl)
 $(FLOW_DIR)/7_placed.odb: $(FLOW_DIR)/place.hash
 	$(call stage,flow/place.tcl,7_placed)
 	@cat $(FLOW_DIR)/reports/placed_wns.rpt $(FLOW_DIR)/reports/placed_tns.rpt
@@ -122,8 +131,11 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # On the routed design those three took 19 minutes, so CI leaves them to make signoff.
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
 CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
-# the speed grade beside them: its own sign-off groups on the sources, flow, early checks, layout checks and proof
-CI_SG_STEPS = sg-ci-function sg-finish sg-early sg-ci-layout sg-equivalence
+# the speed grade and the compact derivative beside them, one after the other: each one's sign-off
+# groups on the sources, its flow to GDS, its early checks and its proof. The speed grade's routed layout
+# checks (15 minutes) are left to make signoff, whose whole run holds them, so that CI stays near 30 minutes.
+CI_SG_STEPS = sg-ci-function sg-finish sg-early sg-equivalence
+CI_CP_STEPS = cp-ci-function cp-finish cp-early cp-check-floorplan cp-equivalence cp-spare-cells
 
 .PHONY: ci ci-function ci-layout ci-steps signoff signoff-scripts release
 
@@ -146,16 +158,16 @@ ci-steps:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the released block's steps and the speed grade's run side by side, each at half the threads
+# the released block's steps and the other two chains run side by side, each at half the threads
 CI_THREADS ?= 7
 ci:
 	@mkdir -p $(CI_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_SG_STEPS)" THREADS=$(CI_THREADS) > $(CI_DIR)/speed_grade.log 2>&1 & sg=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_SG_STEPS) $(CI_CP_STEPS)" THREADS=$(CI_THREADS) > $(CI_DIR)/derived.log 2>&1 & derived=$$!; \
 	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_STEPS)" THREADS=$(CI_THREADS) || status=1; \
-	wait $$sg || status=1; \
-	echo "speed grade:"; cat $(CI_DIR)/speed_grade.log; \
-	grep -h '^ci step\|passed, ' $(CI_DIR)/speed_grade.log; \
+	wait $$derived || status=1; \
+	echo "speed grade and compact derivative:"; cat $(CI_DIR)/derived.log; \
+	grep -h '^ci step\|passed, ' $(CI_DIR)/derived.log; \
 	exit $$status
 
 # sign-off from a clean checkout: the level to GDS, the whole command, then the own measurements
@@ -169,11 +181,11 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
-# The frozen block, the ECO on its database with the kit update, and the 1.25 GHz speed grade. Each
-# sign-off run records its figures in runs/signoff.csv. The frozen block's own checks, the ECO layout,
-# the speed grade's layout and the own checks of both run beside the frozen sign-off run, which leaves
-# them room in memory; the ECO's and the speed grade's sign-off runs follow one at a time. The views of
-# the three databases and the timing simulation of the three routed netlists come last.
+# The frozen block, the ECO on its database with the kit update, the 1.25 GHz speed grade and the
+# compact derivative. Each sign-off run records its figures in runs/signoff.csv and the peak memory of
+# its process tree. One whole run takes up to 28 GB (run r41), so no two run side by side on a machine
+# of 47 GB: each goes beside lighter work, the frozen run beside the other three layouts and every own
+# check, and each of the others beside the views and timing simulation of the one before it.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 # each whole run's longest checks and tool sessions, and the longest session against its time-out
@@ -195,37 +207,53 @@ signoff-times-selftest:
 	  else echo "pass  $$case: $$(tail -n 1 $(SIGNOFF_TIMES_SELFTEST)/$$case.log)"; fi; \
 	done; exit $$status
 
+SIGNOFF_PEAK = python3 scripts/peak_memory.py
+
 signoff: $(FLOW_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	( signoff run signoff/grosseto_tlb.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/frozen.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/frozen.status ) & \
+	@start=$$(date +%s); status=0; \
+	run() { $(SIGNOFF_PEAK) $(SIGNOFF_LOGS)/$$2.peak -- signoff run $$1 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$2.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$$2.status; }; \
+	run signoff/grosseto_tlb.toml frozen & \
 	$(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_LOGS)/frozen_checks.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco-finish > $(SIGNOFF_LOGS)/eco_flow.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory eco-checks > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory sg-finish > $(SIGNOFF_LOGS)/speed_grade_flow.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory sg-checks > $(SIGNOFF_LOGS)/speed_grade_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory cp-finish > $(SIGNOFF_LOGS)/compact_flow.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory cp-checks > $(SIGNOFF_LOGS)/compact_checks.log 2>&1 || status=1; \
 	wait; \
-	grep -h -i -E '^(own checks|eco checks|speed grade checks)' $(SIGNOFF_LOGS)/frozen_checks.log $(SIGNOFF_LOGS)/eco_checks.log \
-	  $(SIGNOFF_LOGS)/speed_grade_checks.log; \
-	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
-	[ "$$(cat $(SIGNOFF_LOGS)/frozen.status)" = 0 ] || status=1; \
-	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb signoff/grosseto_tlb.toml > $(SIGNOFF_LOGS)/frozen_times.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/frozen_times.log; \
-	signoff run signoff/grosseto_tlb_eco.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
-	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb_eco signoff/grosseto_tlb_eco.toml > $(SIGNOFF_LOGS)/eco_times.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/eco_times.log; \
-	signoff run $(SG_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/speed_grade.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/speed_grade.log; \
-	$(SIGNOFF_TIMES) build/signoff/grosseto_tlb_1250 $(SG_CONFIG) > $(SIGNOFF_LOGS)/speed_grade_times.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/speed_grade_times.log; \
-	$(MAKE) --no-print-directory views views-eco sg-views > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	run signoff/grosseto_tlb_eco.toml eco & \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory gls > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	wait; \
+	run $(SG_CONFIG) speed_grade & \
+	$(MAKE) --no-print-directory views-eco >> $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory gls-eco >> $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	wait; \
+	run $(CP_CONFIG) compact & \
+	$(MAKE) --no-print-directory sg-views >> $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sg-gls >> $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	wait; \
+	$(MAKE) --no-print-directory cp-views >> $(SIGNOFF_LOGS)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory cp-gls >> $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
+	grep -h -i -E '^(own checks|eco checks|speed grade checks|compact checks)' $(SIGNOFF_LOGS)/frozen_checks.log \
+	  $(SIGNOFF_LOGS)/eco_checks.log $(SIGNOFF_LOGS)/speed_grade_checks.log $(SIGNOFF_LOGS)/compact_checks.log; \
+	for entry in frozen:grosseto_tlb:signoff/grosseto_tlb.toml eco:grosseto_tlb_eco:signoff/grosseto_tlb_eco.toml \
+	    speed_grade:grosseto_tlb_1250:$(SG_CONFIG) compact:grosseto_tlb_compact:$(CP_CONFIG); do \
+	  label=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; config=$${rest#*:}; \
+	  echo "$$label: $$(tail -n 1 $(SIGNOFF_LOGS)/$$label.log)"; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$label.status 2>/dev/null)" = 0 ] || status=1; \
+	  cat $(SIGNOFF_LOGS)/$$label.peak || status=1; \
+	  $(SIGNOFF_TIMES) build/signoff/$$name $$config > $(SIGNOFF_LOGS)/$${label}_times.log 2>&1 || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$${label}_times.log; \
+	done; \
 	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
-	$(MAKE) --no-print-directory gls gls-eco sg-gls > $(SIGNOFF_LOGS)/gls.log 2>&1 || status=1; \
 	grep -h '^gls ' $(SIGNOFF_LOGS)/gls.log; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, $$(sort -k3 -n -r $(SIGNOFF_LOGS)/*.peak | head -n 1 | cut -d, -f1) in the largest sign-off run"; \
 	exit $$status
 
-# make signoff with the release bars in place of recording: the three databases rebuilt from a clean
+# make signoff with the release bars in place of recording: the four databases rebuilt from a clean
 # checkout, and each sign-off run compared with the committed record (nothing may be open)
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -236,3 +264,4 @@ model:
 	model/run.sh build/model
 include eco/eco.mk
 include flow/speed_grade.mk
+include flow/compact.mk

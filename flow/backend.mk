@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish skew vt-share banned-cells idle-power
+.PHONY: cts route eco finish skew vt-share banned-cells spare-cells spare-list spare-cells-selftest idle-power
 
 # clock tree, routing and the final views
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/7_placed.odb FORCE
@@ -47,6 +47,27 @@ vt-share: $(FLOW_DIR)/final.odb
 # BAN_LIST names the library cells that must not be used, one a line
 banned-cells: $(FLOW_DIR)/final.odb
 	BAN_LIST=$(BAN_LIST) $(MEASURE) scripts/banned_cells.tcl
+
+# spare cells: their count and mix, every input held by a tie cell and every output open
+spare-cells: $(FLOW_DIR)/final.odb
+	$(MEASURE) scripts/check_spare_cells.tcl
+
+# the spare cells of the final database, listed for the integration notes (make cp-spare-list)
+SPARE_LIST ?= doc/compact_spare_cells.txt
+spare-list: $(FLOW_DIR)/final.odb
+	@SPARE_LIST=$(SPARE_LIST) $(MEASURE) scripts/check_spare_cells.tcl > $(FLOW_DIR)/reports/spare_list.log 2>&1; \
+	  status=$$?; grep -E '^(spare|pass|FAIL)' $(FLOW_DIR)/reports/spare_list.log; exit $$status
+
+# the check fails on a spare input taken off its tie and on a spare output that drives a net
+SPARE_SELFTEST = $(FLOW_DIR)/spare_selftest
+spare-cells-selftest: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SPARE_SELFTEST); status=0; \
+	for how in float use; do \
+	  python3 scripts/spare_cells_break.py $$how $(FLOW_DIR)/final.def $(SPARE_SELFTEST)/$$how.def || exit 1; \
+	  if PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(SPARE_SELFTEST)/$$how.def openroad -exit -no_init scripts/check_spare_cells.tcl \
+	    > $(SPARE_SELFTEST)/$$how.log 2>&1; then echo "FAIL  $$how: the spare check passed"; status=1; \
+	  else echo "pass  $$how: $$(grep '^FAIL' $(SPARE_SELFTEST)/$$how.log | head -n 1)"; fi; \
+	done; exit $$status
 
 # idle against workload power, from the simulator's activity of both runs on the final netlist;
 # the prerequisites are the final views themselves, so the target never starts the layout flow

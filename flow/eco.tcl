@@ -43,7 +43,10 @@ if {$post_route_balance} {
       dict set clock_before [$net getName] [net_pins $net]
     }
     global_route -start_incremental
-    balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers $round
+    if {$balance_slew_limit > 0} {
+      resize_clock_buffers $balance_slew_limit
+    }
+    balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers $round $balance_window
     detailed_placement
     set touched 0
     foreach net [$block getNets] {

@@ -1,9 +1,20 @@
 set stage_corners ss
 source [file dirname [info script]]/load.tcl
 
-read_db $::env(FLOW_DIR)/6_stitch.odb
+read_db $::env(FLOW_DIR)/$::env(PLACE_INPUT).odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Unit groups that kept their flops have placed them. They end here, because repair and hold buffers
+# between those flops belong to no group and would break the regions.
+if {$unit_groups_end_at_placement} {
+  foreach group [[ord::get_db_block] getGroups] {
+    if {![string match port_* [$group getName]] && [$group getName] ne "command"} continue
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
 set report_dir $::env(FLOW_DIR)/reports
 file mkdir $report_dir
 

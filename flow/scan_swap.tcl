@@ -86,6 +86,10 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
+  if {$scan_keeps_groups && $group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   odb::dbInst_destroy $inst
   incr swapped
 }

@@ -26,6 +26,8 @@ set channel 19.0
 set macro_halo 2.0
 set macro_stack_gap 0.54
 set row_min_width 14.0
+# the narrowest row that a bank channel may leave beside its macros
+set channel_row_min 15.0
 set tap_distance 25
 
 # pins
@@ -52,15 +54,29 @@ set balance_rounds 1
 set balance_early_limit 12.0
 set balance_buffer_delay 20.0
 set balance_max_buffers 3
+# clock buffers over this output slew are resized ahead of the leaf balance (0: none)
+set balance_slew_limit 0
+# leaves held within this window below the latest leaf, in place of the early limit (0: none)
+set balance_window 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# scan
+# A replaced flop's scan flop joins the flop's placement group. The released databases were built
+# without this, so their port strips lost every member at scan replacement and stayed empty.
+set scan_keeps_groups 0
+
 # placement
+# port and command groups removed once global placement has used them (else they stay to the end)
+set unit_groups_end_at_placement 0
 set place_density 0.60
 set scan_chains_core 31
 set scan_chain_ring 31
 set scan_chain_max 800
 set placed_utilization_max 0.70
+
+# spare cells (none unless a configuration asks)
+set spare_group {}
 
 # a configuration's own settings, read last
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -82,7 +82,7 @@ foreach inst $macros {
     set gap [expr {$ox0 >= $x1 ? $ox0 - $x1 : $x0 - $ox1}]
     if {$gap < -0.01} {
       lappend gap_faults "[$inst getName] overlaps [$other getName]"
-    } elseif {$gap > 0.01 && $gap < 2 * $macro_halo + 15.0 - 0.01} {
+    } elseif {$gap > 0.01 && $gap < 2 * $macro_halo + $channel_row_min - 0.01} {
       lappend gap_faults [format "%s to %s %.2f um" [$inst getName] [$other getName] $gap]
     }
     set facing [expr {$toward < 0 ? $ox1 <= $x0 + 0.01 : $ox0 >= $x1 - 0.01}]
@@ -91,7 +91,7 @@ foreach inst $macros {
     }
   }
   foreach edge_gap [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}]] {
-    if {$edge_gap > 0.01 && $edge_gap < $macro_halo + 15.0 - 0.01} {
+    if {$edge_gap > 0.01 && $edge_gap < $macro_halo + $channel_row_min - 0.01} {
       lappend gap_faults [format "%s %.2f um from the core edge" [$inst getName] $edge_gap]
     }
   }
@@ -100,7 +100,7 @@ verdict macros [expr {[llength $macros] == 42}] "[llength $macros] placed"
 verdict macro_orientation [expr {[llength $orientation_faults] == 0}] \
   [expr {[llength $orientation_faults] ? [lrange $orientation_faults 0 4] : "R0 and MY, pins toward their channels"}]
 verdict macro_channels [expr {[llength $gap_faults] == 0}] \
-  [expr {[llength $gap_faults] ? [lrange $gap_faults 0 4] : "abutted or rows of 15 um and more"}]
+  [expr {[llength $gap_faults] ? [lrange $gap_faults 0 4] : "abutted or rows of $channel_row_min um and more"}]
 
 # halos: no cell or row within the halo of a macro
 set halo_faults {}

@@ -317,3 +317,93 @@ The speed grade is a third database of the same block for a core clock of 800 ps
      - 173.9 to 218.3 ps
 
 The figures come from the speed grade's views of the release run r37 (``make release`` at 38a8fbd), read as for the release's table. At SS the model's minimum period leaves 36.1 ps under 800 ps. Against the release's frozen block, the insertion delay is about 26 ps longer at SS and the input hold about 3 ps larger, so a top that takes the speed grade in the released block's place balances its clock to the speed grade's own models, not to the release's.
+
+The compact derivative
+----------------------
+
+The compact derivative is a fourth database of the same RTL at the release's 869 ps, for the GPU floorplan of a cost-reduced GPU. Its outline is 291.168 x 194.13 um (56,524 um2, 13.7% less than the release's 65,509 um2) around a core of 284.688 x 189.81 um at the release's margins. It is built on the updated kit from synthesis on, so the top must use it with the updated kit, as the ECO database and the speed grade. Clocks, resets, scan, the ring and every port budget are the release's.
+
+Each port stays on its edge, and each edge keeps the release's pin order, which sign-off's frozen check holds against the frozen block's final layout. The positions along the edges are the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - North
+     - 426
+     - M5
+     - 2.0 to 289.1 um, request and response ports in pairs, ``clk`` and ``rst_n`` in the middle
+   * - South
+     - 207
+     - M5
+     - 113.0 to 178.2 um, under the spine between the walk cache columns
+   * - West
+     - 128
+     - M6
+     - 87.6 to 169.5 um, beside the upper banks
+   * - East
+     - 65
+     - M6
+     - 87.9 to 169.2 um, beside the upper banks
+
+The side pins stand on M6 beside the upper banks, not below the wings as in the release, because the wings reach the south edge. M6 crosses the macros, and the wires to those pins run over the banks. The supply pins are the release's kind (M8 and M9 straps, 1.6 um wide at 21.6 um for each net) and the M5 straps stand at 2.7 um.
+
+``make cp-views`` writes its views into ``build/views/compact``, extracted with the kit update's rules, with the release's functional SDC, one corner a session, and checks them as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - Model
+     - ``clk`` minimum period
+     - ``req0_valid`` setup, hold
+     - ``rsp0_valid`` clock to output, rising
+     - ``clk`` insertion delay
+   * - SS, 0.63 V, 100 C
+     - 822.8 ps
+     - 10.1, 170.3 ps
+     - 433.8 to 471.3 ps
+     - 244.4 to 348.8 ps
+   * - TT, 0.70 V, 25 C
+     - 645.1 ps
+     - -6.5, 130.1 ps
+     - 326.9 to 346.4 ps
+     - 183.9 to 261.8 ps
+   * - FF, 0.77 V, 0 C
+     - 567.8 ps
+     - -11.2, 107.9 ps
+     - 263.8 to 278.1 ps
+     - 149.6 to 213.8 ps
+
+The figures come from the derivative's views of run r42's database (``make cp-views``), read as for the speed grade's table. At SS the model's minimum period leaves 46.2 ps under 869 ps. The derivative's pins stand elsewhere along the edges and its clock tree is its own, so a top that takes it balances its clock to the derivative's own models.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 101 groups of spare cells for metal-only fixes, 1,010 cells in all, about 1% of its standard cells. A group is one tie-low cell and nine spares, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+   * - ``spare_G_tie``
+     - TIELOx1, driving the net ``spare_G_low``
+   * - ``spare_G_0``, ``spare_G_1``
+     - INVx2
+   * - ``spare_G_2``
+     - BUFx4
+   * - ``spare_G_3``, ``spare_G_4``
+     - NAND2x1
+   * - ``spare_G_5``, ``spare_G_6``
+     - NOR2x1
+   * - ``spare_G_7``
+     - AOI22x1
+   * - ``spare_G_8``
+     - DFFHQNx1
+
+Seventy-five groups stand on an 18 um grid over the standard-cell rows, two beside each of the seven groups of eight walkers, four beside the merge and two in each port's part of the north strip. Every spare input is on its group's ``spare_G_low`` net and every spare output is open. The spares, the tie cells and the tie nets are marked do-not-touch, except the spare flops. No spare is on a scan chain. A spare flop's clock pin is on its tie net, so in a metal-only fix it must be cut from that net and joined to the nearest leaf net of the clock tree, and the fix's timing run must then show that leaf's skew and hold. ``doc/compact_spare_cells.txt`` lists every spare and tie cell with its place, and is written by ``make cp-spare-list`` from the final database.

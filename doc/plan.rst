@@ -578,3 +578,92 @@ The clock tree is the release's, balanced on placement estimates. At the higher 
 Power grows with the clock. The sign-off power of the speed grade is 206 mW against the release's 191 mW, and its IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release. With the release's grid the VDD drop was 3.01%, all of it at the VMID table's two small SRAMs: the 64x21 macro is 5.5 um wide and took its current through the one VDD strap on M5 that crossed it. The speed grade's M5 straps stand at 2.7 um, half the release's pitch, and the drop is 1.70%. The M8 and M9 straps, which are the supply pins, are the release's.
 
 Margins of the speed grade, as sign-off and the own checks measure them on its final database (runs r33 and r34, equal to the release run's): setup +41.6 ps at SS (5.2% of the period) beyond the 26 ps uncertainty and the 5% derates, and hold +9.2 ps at FF beyond the 8 ps uncertainty. The release kept about 30 ps of setup for the kit update; the speed grade is already built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the SRAM views, which are typical only and timed with a 10% derate. Clock skew is 54.5 ps at SS against 60 ps, which leaves 5.5 ps and is the smallest margin: a change to the tree or to the leaves' loads needs the skew check before anything else. IR drop is 1.70% against 3%, the SLVT share 18.4% against 28%, idle power 4.2% against 15%, and utilization 62.7% after placement. Inside the top, the speed grade's timing models give ``clk`` a minimum period below 800 ps at every corner (Grosseto-TLB integration, The 1.25 GHz speed grade).
+
+Compact derivative
+------------------
+
+The compact derivative is the same block with the same RTL and the same 869 ps core clock in the outline that the GPU floorplan of a cost-reduced GPU fixes, 13.7% smaller than the release's. It is built from synthesis on the updated kit, with the 93 banned cells left out and the raised capacitance in every estimate and extraction, and it carries spare cells for later metal-only fixes. Every target of the specification holds as for the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Derivative outline
+     - Value
+   * - Core
+     - 284.688 x 189.81 um (54,037 um2, 5,272 sites by 703 rows), origin at (3.24, 2.16)
+   * - Die
+     - 291.168 x 194.13 um (56,524 um2), 8,985 um2 less than the release's 65,509 um2
+   * - Starting utilization
+     - 72.4%, from 10,978 um2 of synthesized cells, 1,523 um2 of scan growth, 1,098 um2 of repair growth and 25,510 um2 of macros (release 1.0's netlist gives 72.0%)
+
+The pins stay on their edges in the release's order, because the GPU top's channels to the L1 TLB crossbar, the memory hub and the command processor keep theirs. Their places along each edge are the derivative's own.
+
+Fit
+~~~
+
+The release's arrangement does not fit. Its wings are four bank macros and three stacking gaps high (169.62 um), with a 16 um strip above for the ports and one below for the AXI registers and the side pins, 201.6 um in all against 189.81. Its width is two wings, the walk cache column and the spine's rows, 296.2 um against 284.69. The derivative therefore keeps the wings and the port strip above them and gives up the south strip, and it moves the walk cache out of the spine into the wings.
+
+::
+
+                 north: req0 rsp0  req1 rsp1  clk rst_n  req2 rsp2  req3 rsp3
+   +-------------------------------------------------------------------------+
+   | port strip: request skids, response queues, crossbar                    |
+   +---------------------------+-------------------+-------------------------+
+   | west wing, banks 0-3      | spine: miss       | east wing, banks 4-7    |
+   | two columns of two banks, | queues, merge,    |                         |
+   | channels of 12 um    +----+ walkers, PRT,     +----+                    |
+   |                      | VT | walk engine,      | VT |                    |
+   |                      | WC | command,          | WC |                    |
+   |                      | 0  | AXI registers     | 1  |                    |
+   +----------------------+----+-------------------+----+--------------------+
+   west: cmd, ring (M6, beside the upper banks)   south: axi   east: scan (M6)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - Bank channel
+     - 12
+     - A facing pair brings 278 signal pins to the channel on M4, one every 0.3 um of its 42 um edge. A bank has about 135 wires in and 95 out, so the channel's upper half carries about 460 wires past the upper bank, against about 730 tracks on M3, M5 and M7 in 12 um, besides the M5 and M7 tracks over the macros. The rows are 8 um wide after the halos, and rows of that width keep their end taps.
+   * - Bank
+     - 45.44 x 84.54
+     - Two facing pairs stacked: 16.72 + 12 + 16.72 wide
+   * - Wing
+     - 107.6 x 169.62
+     - Two columns of banks and the walk cache column, flush with the south edge of the core
+   * - Walk cache column
+     - 16.72 x 88.02
+     - One walk cache bank, four ways stacked, back to back with the inner bank macros and facing the spine
+   * - Spine
+     - 69.5, and 102.9 above the walk cache
+     - 284.69 less two wings
+   * - Port strip
+     - 20.19 (18.19 of rows)
+     - 189.81 less the wing height, with the port groups in its upper 16 um
+   * - Standard-cell rows
+     - 24,412 um2
+     - 56% of the rows taken after placement (r40)
+
+The walk cache stands as two columns of four ways, bank 0 in the west wing and bank 1 in the east, each back to back with the inner bank macros and facing the spine with its pins. The VMID table's two macros stand on top of the columns, facing the spine as well. The walk engine, the AXI master and the walk response path thus sit between the two walk cache banks at the foot of the spine, directly above the AXI pins, and the walkers, the merge and the PRT fill the wider upper spine, next to the VMID table. Placement puts the miss queues at the foot of the spine as well, between the lower banks and the walk engine. The banks keep their places against the port strip.
+
+The pins follow the same data flow. The request and response ports stand on the north edge in pairs with ``clk`` and ``rst_n`` in the middle, 426 pins on M5 over 287 um, one in 14 tracks. The 207 AXI pins stand on the south edge under the spine, between the walk cache columns, on M5 over 65 um, one in six tracks. The wings reach the south edge, so the command and ring ports (128 pins, west) and the scan ports (65, east) stand beside the upper banks on M6, one in ten of its tracks, and their wires run over the macros on M6 to the spine.
+
+Each port's registers are held in its part of the port strip, and the command engine's registers in a 24 um square at the west edge of the upper spine, at the height of the side pins. Left free, the command engine followed its pins into the west wing's outer channel, and the walk cache's scope registers and its clock branch followed it there (run r41). Both kinds of group end once global placement has placed their flops, because the repair's buffers among those flops belong to no group. Scan replacement keeps a replaced flop's placement group for the derivative, because the release's port strips lost their members at scan replacement and stayed empty. With the groups kept, placed setup rose from +27.7 ps to +40.0 ps (runs r39 and r40).
+
+The grid is the release's with the speed grade's M5 pitch of 2.7 um. The same power is drawn from a core 13.7% smaller, and each of the small VMID macros is crossed by two M5 straps at that pitch.
+
+Clock tree, spares and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock root and the fence of root gates stand below the ``clk`` pin at north centre as in the release, and the SRAM clock pins hang on the register tree. The leaves are balanced again on the extracted wires, in two rounds, as on the speed grade.
+
+Spare cells make up about 1% of the standard cells, in groups of ten: one tie-low cell and nine spares, two INVx2, one BUFx4, two NAND2x1, two NOR2x1, one AOI22x1 and one DFFHQNx1, all RVT. The groups stand on an 18 um grid over the standard-cell rows, with two more beside each group of eight walkers, four beside the merge and two in each port's strip, where fixes are likeliest. They are placed after scan stitching and before legal placement, so they are on no scan chain. Every spare input is tied low by its group's tie cell, and every output is left open. The spares, their ties and the tie nets are marked do-not-touch so that repair leaves them alone, except the flops, which the tree builder may not meet as do-not-touch cells; a spare flop is on no clock net, so the tree never reaches it. In a metal-only fix a spare flop's clock pin is cut from the tie net and joined to the nearest leaf net of the register tree, and the fix's timing run then checks that leaf's skew and hold.
+
+The clock tree is built as in the release, and the post-route stage balances the leaves on the extracted wires in two rounds. In the narrower channels extraction put more wire on the tree than placement had estimated, so each round first gives a clock buffer whose output slew is over 50 ps the next larger size. The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about 30 ps after the mean, so the leaves are held within 50 ps of the first round's latest leaf rather than within 12 ps of the mean, and a leaf is delayed only when it is 6 ps or more short of that window, because one buffer may add up to 55 ps.
+
+Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
+

@@ -67,6 +67,40 @@ grosseto_tlb_1250,synth_cells,73657
 grosseto_tlb_1250,timed_endpoints,94906
 grosseto_tlb_1250,walk_occupancy_cycles,415.352
 grosseto_tlb_1250,wire_length_um,1.07119e+06
+grosseto_tlb_compact,bench_hit_latency_cycles,6
+grosseto_tlb_compact,bench_hit_latency_stream_cycles,6
+grosseto_tlb_compact,bench_hits_per_cycle,4
+grosseto_tlb_compact,bench_hits_per_cycle_fixed_bank,4
+grosseto_tlb_compact,bench_hits_per_cycle_rotating,4
+grosseto_tlb_compact,bench_idle_from_ns,1836.73
+grosseto_tlb_compact,bench_idle_to_ns,8788.73
+grosseto_tlb_compact,bench_miss_interval_cycles,7.417
+grosseto_tlb_compact,bench_miss_interval_limit16_cycles,27.405
+grosseto_tlb_compact,bench_reset_read_offsets_covered,7
+grosseto_tlb_compact,bench_storm_reads_few_pages,4
+grosseto_tlb_compact,bench_storm_reads_many_pages,63
+grosseto_tlb_compact,bench_wake_hit_latency_cycles,6
+grosseto_tlb_compact,bench_walk_occupancy_cycles,415.342
+grosseto_tlb_compact,bench_walkers,56
+grosseto_tlb_compact,bench_workload_cycles,6000
+grosseto_tlb_compact,bench_workload_from_ns,5886.27
+grosseto_tlb_compact,bench_workload_reads_per_cycle,0.103
+grosseto_tlb_compact,bench_workload_responses_per_cycle,2.756
+grosseto_tlb_compact,bench_workload_to_ns,11100.3
+grosseto_tlb_compact,cell_area_um2,14368.8
+grosseto_tlb_compact,core_area_um2,54036.6
+grosseto_tlb_compact,die_area_um2,56524.4
+grosseto_tlb_compact,excepted_endpoints,404
+grosseto_tlb_compact,exceptions,10
+grosseto_tlb_compact,hold_slack_ns,0.009457
+grosseto_tlb_compact,max_delays_ns,10.869
+grosseto_tlb_compact,period_ns,0.869
+grosseto_tlb_compact,power_mw,192.627
+grosseto_tlb_compact,setup_slack_ns,0.039272
+grosseto_tlb_compact,synth_cells,75060
+grosseto_tlb_compact,timed_endpoints,94978
+grosseto_tlb_compact,walk_occupancy_cycles,415.352
+grosseto_tlb_compact,wire_length_um,1.0046e+06
 grosseto_tlb_eco,bench_hit_latency_cycles,6
 grosseto_tlb_eco,bench_hit_latency_stream_cycles,6
 grosseto_tlb_eco,bench_hits_per_cycle,4

@@ -235,8 +235,7 @@ foreach group $north_order {
 }
 
 # port logic in the north strip, under the pins of its port pair
-# The response queues otherwise drift toward the banks, and their pin paths then carry
-# 140 um of wire against the 390 ps port budget.
+# Left free, it drifted to the foot of the spine, 170 um from its pins (r39).
 set strip_depth 16.0
 set along 0.0
 foreach group $north_order {
@@ -273,7 +272,7 @@ foreach group $north_order {
 
 # The command engine stands in the spine beside the side pins. Left free, it follows the command pins
 # into the west wing's outer channel, and the walk cache's scope registers and its clock branch follow
-# it there, 150 um from the walk cache (r42).
+# it there, 150 um from the walk cache (r41).
 set side_y0 [expr {$wing_y0 + $bank_height}]
 set side_y1 [expr {$wing_y1 - $macro_halo}]
 set command_x0 [expr {$spine_x0 - $cache_width + $macro_halo}]

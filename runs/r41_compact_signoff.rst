@@ -141,7 +141,8 @@ power, banned cells and spare cells. The spare check's self-test fails on a spar
 tie and on a spare output joined to a net (``make cp-spare-cells-selftest``). The run took 31.3
 minutes beside the own checks and its process tree held up to 27.4 GB (proportional set size), so
 two whole runs do not fit side by side in this machine's 47 GB; ``make signoff`` runs them one at a
-time. The smallest margins are the skew (2.8 ps of room at SS) and hold (+9.5 ps at FF). The
+time. Its longest tool session, the constraint audit of the functional mode at SS, took 25.0 of its
+180 minutes (14%, ``scripts/signoff_times.py``). The smallest margins are the skew (2.8 ps of room at SS) and hold (+9.5 ps at FF). The
 excerpt of the report is ``runs/signoff_r42.txt``.
 
 r43: the views of r42's database pass their check (``make cp-views``), and the timing simulation

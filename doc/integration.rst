@@ -197,7 +197,11 @@ What the timing models contain
 
 The models are written with the block's own clock tree, propagated, and every arc is timed from the ``clk`` or ``ring_clk`` pin. The arcs therefore carry the block's insertion delay, which gives the large input hold times and long clock-to-output times in the table above. The port budgets of the block count from the mean clock arrival at its registers, so the top's clock must reach the ``clk`` pin earlier than its own registers by about the block's insertion delay.
 
-The models are written from the functional constraints with every ``set_driving_cell`` removed, because a model counts the clock port's driver into every arc. The top times its own drivers into the pins. The block's derates (5% on cells and nets, 10% on the SRAM cells) are part of the setup and hold checks on the inputs and of the minimum period of ``clk``. The clock-to-output and clock tree arcs are written without them, and the top's own derates apply to those. The minimum period of ``clk`` also counts the block's setup uncertainty of 26 ps, while the port arcs carry none.
+Each model is written in a timer session that has its one corner loaded, since with several corners in one session the fast model takes the slow corner's clock-to-output, which would hide hold misses at the top. The models are written from the functional constraints with every ``set_driving_cell`` removed, because a model counts the clock port's driver into every arc. The top times its own drivers into the pins.
+
+The block's derates (5% on cells and nets, 10% on the SRAM cells) are part of the setup and hold checks on the inputs and of the minimum period of ``clk``. The clock-to-output and clock tree arcs are written without them, and the top's own derates apply to those. The minimum period of ``clk`` also counts the block's setup uncertainty of 26 ps, while the port arcs carry none.
+
+A top that times the block flat, with the block's netlist and SPEF read beside its own, sees the block's clock tree driven by its own clock net, not by an ideal edge. Hold inside the block can then read a few picoseconds worse than in the block's own sign-off. The block's sign-off hold slack, +9.9 ps for the frozen block, +10.1 ps for the ECO database, +9.2 ps for the speed grade and +9.5 ps for the compact derivative (the release runs; see Grosseto-TLB, Targets and results), is the room for that; flat timing at the top has not been run here.
 
 The models leave out:
 

@@ -665,5 +665,5 @@ Spare cells make up about 1% of the standard cells, in groups of ten: one tie-lo
 
 The clock tree is built as in the release, and the post-route stage balances the leaves on the extracted wires in two rounds. In the narrower channels extraction put more wire on the tree than placement had estimated, so each round first gives a clock buffer whose output slew is over 50 ps the next larger size. The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about 30 ps after the mean, so the leaves are held within 50 ps of the first round's latest leaf rather than within 12 ps of the mean, and a leaf is delayed only when it is 6 ps or more short of that window, because one buffer may add up to 55 ps.
 
-Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
+Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42, rebuilt byte for byte with the same figures by the release run r47): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
 

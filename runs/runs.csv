@@ -39,3 +39,7 @@ r40,d8fddc8 on the kit update in the compact outline,56,routed (flow report); po
 r41,d8fddc8 on the kit update in the compact outline,56,whole sign-off of r40 (FAIL: placement and port skew; own skew 192.9 ps),75060,98823,14405,284.69 x 189.81,0.724,10.6,42.5,0.0,5.7,0,0,r41_compact_signoff.rst
 r42,d8fddc8 on the kit update in the compact outline,56,whole sign-off (SIGNOFF PASS; own skew 57.2 ps),75060,97311,14369,284.69 x 189.81,0.724,12.5,39.3,0.0,9.5,0,0,r41_compact_signoff.rst
 r43,d8fddc8 on the kit update in the compact outline,56,views and timing simulation of r42's database (26 of 26 pass),75060,97311,14369,284.69 x 189.81,0.724,12.5,not run,not run,not run,not run,not run,r41_compact_signoff.rst
+r44,d8fddc8,56,make release 1.2 from a clean checkout (frozen),74031,97888,not run,313.47 x 208.98,0.622,8.4,39.9,0.0,9.9,0,0,r44_release_1_2.rst
+r45,d8fddc8,56,ECO on the kit update in the release 1.2 run,74031,101286,not run,313.47 x 208.98,0.622,8.4,23.1,0.0,10.1,0,0,r44_release_1_2.rst
+r46,d8fddc8 at 800 ps on the kit update with two balance rounds,56,speed grade in the release 1.2 run,73657,100140,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,0,r44_release_1_2.rst
+r47,d8fddc8 on the kit update in the compact outline,56,compact derivative in the release 1.2 run,75060,97311,14369,284.69 x 189.81,0.724,12.5,39.3,0.0,9.5,0,0,r44_release_1_2.rst

@@ -2,10 +2,12 @@ TB_DIR ?= build/tb
 TB_TOP = grosseto_tlb_tb
 TB_RTL_LIST ?= rtl/files.f
 TB_RTL = $(shell grep -v '^\s*\#' $(TB_RTL_LIST) 2>/dev/null)
-TB_CELLS = tb/cells/ICGx2_ASAP7_75t_L.v
-TB_FILES = tb/tlb_ref_model.sv tb/tlb_tb_pkg.sv tb/tlb_req_driver.sv tb/tlb_rsp_checker.sv \
-  tb/tlb_axi_hub.sv tb/tlb_cmd_driver.sv tb/tlb_ring_driver.sv tb/grosseto_tlb_tb.sv
-TB_INCLUDES = tb/tlb_tests.svh
+# a configuration with a patched bench gives the folder of its copy
+TB_SRC ?= tb
+TB_CELLS = $(TB_SRC)/cells/ICGx2_ASAP7_75t_L.v
+TB_FILES = $(TB_SRC)/tlb_ref_model.sv $(TB_SRC)/tlb_tb_pkg.sv $(TB_SRC)/tlb_req_driver.sv $(TB_SRC)/tlb_rsp_checker.sv \
+  $(TB_SRC)/tlb_axi_hub.sv $(TB_SRC)/tlb_cmd_driver.sv $(TB_SRC)/tlb_ring_driver.sv $(TB_SRC)/grosseto_tlb_tb.sv
+TB_INCLUDES = $(TB_SRC)/tlb_tests.svh
 TB_PERIOD ?= +period_ns=0.869
 TB_SEED ?= 1
 
@@ -24,7 +26,7 @@ TB_RUNS = \
   "+test=ring +seed=19" \
   "+test=wake +seed=23"
 
-TB_SIM = poppy sim -I tb --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) --threads 4
+TB_SIM = poppy sim -I $(TB_SRC) --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) --threads 4
 
 .PHONY: bench bench-four-state bench-reset-x
 
@@ -54,7 +56,7 @@ bench-four-state:
 # four-state reset check: no control output is unknown once reset has reached the core
 bench-reset-x:
 	@mkdir -p $(TB_DIR)/poppy
-	poppy sim -I tb --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) \
+	poppy sim -I $(TB_SRC) --timescale 1ns/1ps --cache $(TB_DIR)/poppy/cache --top $(TB_TOP) --seed $(TB_SEED) \
 	  $(TB_RTL) $(TB_CELLS) $(TB_FILES) +test=idle +reset_only $(TB_PERIOD) > $(TB_DIR)/poppy/reset_x.log 2>&1 \
 	  || { tail -20 $(TB_DIR)/poppy/reset_x.log; exit 1; }
 	@grep -v '^poppy: ' $(TB_DIR)/poppy/reset_x.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -20 $(TB_DIR)/poppy/reset_x.log; exit 1; }
@@ -119,12 +121,12 @@ scan-shift-selftest:
 POWER_DIR ?= build/power
 POWER_NETLIST ?= $(FLOW_DIR)/final.v
 POWER_TOP = grosseto_tlb_power_tb
-POWER_BENCH = tb/power/grosseto_tlb_power_tb.sv
+POWER_BENCH = $(TB_SRC)/power/grosseto_tlb_power_tb.sv
 POWER_RUN_idle = +test=idle
 POWER_RUN_workload = +test=workload +seed=11
 POWER_KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 POWER_CELLS = $(POWER_DIR)/cells/asap7_R.v $(POWER_DIR)/cells/asap7_L.v $(POWER_DIR)/cells/asap7_SL.v
-POWER_SIM = poppy sim -I tb --timescale 1ns/1ps --cache $(POWER_DIR)/cache --seed $(TB_SEED) --threads 4
+POWER_SIM = poppy sim -I $(TB_SRC) --timescale 1ns/1ps --cache $(POWER_DIR)/cache --seed $(TB_SEED) --threads 4
 
 .PHONY: power-activity
 
@@ -184,7 +186,7 @@ GLS_MACROS = $(subst $(gls_empty) $(gls_empty),$(gls_comma),$(strip $(notdir $(b
 GLS_DELAYS_ss = max
 GLS_DELAYS_ff = min
 GLS_JOBS ?= 6
-GLS_SIM = poppy sim -I tb --timescale-override 1ns/1ps --seed $(TB_SEED) --threads 2 --top $(TB_TOP) -initreg random:$(TB_SEED) \
+GLS_SIM = poppy sim -I $(TB_SRC) --timescale-override 1ns/1ps --seed $(TB_SEED) --threads 2 --top $(TB_TOP) -initreg random:$(TB_SEED) \
   -sdf_macro $(GLS_MACROS) +no_notifier
 
 .PHONY: gls gls-one gls-eco gls-selftest

@@ -130,7 +130,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The early step has already held the same constraints to the placed netlist (constrained, exceptions, sdc).
 # On the routed design those three took 19 minutes, so CI leaves them to make signoff.
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
-CI_STEPS = signoff-lanes-selftest ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
+CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
 # the speed grade and the compact derivative beside them, one after the other: each one's sign-off
 # groups on the sources, its flow to GDS, its early checks and its proof. The speed grade's routed layout
 # checks (15 minutes) are left to make signoff, whose whole run holds them, so that CI stays near 30 minutes.
@@ -181,29 +181,23 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_SCRIPTS)"
 
-# The frozen block, the ECO on its database with the kit update, the 1.25 GHz speed grade and the
-# compact derivative. Each sign-off run records its figures in runs/signoff.csv and the peak memory of
-# its process tree. One whole run takes up to 30.4 GB (run r47), so no two run side by side on a machine
-# of 47 GB. Two lanes run at once: the sign-off lane runs the four whole runs one after
-# another, each as soon as the work lane has built its database, and the work lane builds the other
-# three databases and runs the own checks, then the views and timing simulation of all four. In
-# release 1.2 (r44 to r47) the work lane ran between the runs instead, and the sign-off runs stood
-# idle for 49 minutes while the three flows and their checks ran.
+# every configuration that make signoff builds and signs off: its label, its sign-off name
+# (signoff/NAME.toml, reported in build/signoff/NAME), and the targets that build its database, run
+# its own checks, write its views and run its timing simulation.
+SIGNOFF_CONFIGS ?= \
+  frozen:grosseto_tlb:finish:signoff-scripts:views:gls \
+  eco:grosseto_tlb_eco:eco-finish:eco-checks:views-eco:gls-eco \
+  speed_grade:grosseto_tlb_1250:sg-finish:sg-checks:sg-views:sg-gls \
+  compact:grosseto_tlb_compact:cp-finish:cp-checks:cp-views:cp-gls
+SIGNOFF_LABELS = $(foreach entry,$(SIGNOFF_CONFIGS),$(firstword $(subst :, ,$(entry))))
+signoff_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(SIGNOFF_CONFIGS))))
+
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_RUN ?= signoff run
-# the sign-off lane: label, configuration and the name of its report folder
-SIGNOFF_CONFIGS ?= frozen:grosseto_tlb:signoff/grosseto_tlb.toml eco:grosseto_tlb_eco:signoff/grosseto_tlb_eco.toml \
-  speed_grade:grosseto_tlb_1250:$(SG_CONFIG) compact:grosseto_tlb_compact:$(CP_CONFIG)
-# the work lane: log, target and, after a flow, the label of the run that may then start
-SIGNOFF_WORK ?= frozen_checks:signoff-scripts eco_flow:eco-finish:eco eco_checks:eco-checks \
-  speed_grade_flow:sg-finish:speed_grade speed_grade_checks:sg-checks compact_flow:cp-finish:compact \
-  compact_checks:cp-checks views:views gls:gls views:views-eco gls:gls-eco views:sg-views gls:sg-gls \
-  views:cp-views gls:cp-gls
+SIGNOFF_PEAK = python3 scripts/peak_memory.py
 # each whole run's longest checks and tool sessions, and the longest session against its time-out
 SIGNOFF_TIMES = python3 scripts/signoff_times.py
-SIGNOFF_PEAK = python3 scripts/peak_memory.py
-SIGNOFF_WAIT_SECONDS ?= 20
 
 .PHONY: signoff-times-selftest
 # the times check fails on a missing report, on a check without seconds and on a session past half its time-out
@@ -221,110 +215,87 @@ signoff-times-selftest:
 	  else echo "pass  $$case: $$(tail -n 1 $(SIGNOFF_TIMES_SELFTEST)/$$case.log)"; fi; \
 	done; exit $$status
 
-.PHONY: signoff-work signoff-runs signoff-lanes signoff-lanes-selftest
-# The work lane. After a flow it writes LABEL.ready, holding ok or failed, which releases that
-# configuration's sign-off run. A failed step fails the lane, and the lane goes on with the rest.
-signoff-work:
-	@status=0; \
-	for entry in $(SIGNOFF_WORK); do \
-	  log=$${entry%%:*}; rest=$${entry#*:}; target=$${rest%%:*}; label=""; \
-	  [ "$$rest" != "$$target" ] && label=$${rest#*:}; \
-	  echo "work $$target: started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/lanes.log; \
-	  if $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/$$log.log 2>&1; then verdict=ok; \
-	  else verdict=failed; status=1; fi; \
-	  echo "work $$target: $$verdict $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/lanes.log; \
-	  [ -n "$$label" ] && echo $$verdict > $(SIGNOFF_LOGS)/$$label.ready; \
-	done; exit $$status
+# one whole run at a time, each after the one before it, because a run took up to 30.4 GiB (r47) on a
+# machine of 47 GB. A run also waits for its own database.
+signoff-run-eco: signoff-run-frozen
+signoff-run-speed_grade: signoff-run-eco
+signoff-run-compact: signoff-run-speed_grade
 
-# The sign-off lane: each run waits for its database. A configuration whose flow failed gets no run
-# and status 1. A run that the lane never reached has no status, which the summary fails.
-signoff-runs:
-	@for entry in $(SIGNOFF_CONFIGS); do \
-	  label=$${entry%%:*}; rest=$${entry#*:}; config=$${rest#*:}; \
-	  while [ ! -e $(SIGNOFF_LOGS)/$$label.ready ]; do sleep $(SIGNOFF_WAIT_SECONDS); done; \
-	  if [ "$$(cat $(SIGNOFF_LOGS)/$$label.ready)" = ok ]; then \
-	    echo "run $$label: started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/lanes.log; \
-	    $(SIGNOFF_PEAK) $(SIGNOFF_LOGS)/$$label.peak -- $(SIGNOFF_RUN) $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$label.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$label.status; \
-	    echo "run $$label: exit $$(cat $(SIGNOFF_LOGS)/$$label.status) $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/lanes.log; \
-	  else \
-	    echo "no run: the flow of $$label failed" > $(SIGNOFF_LOGS)/$$label.log; echo 1 > $(SIGNOFF_LOGS)/$$label.status; \
-	    echo "run $$label: no database" >> $(SIGNOFF_LOGS)/lanes.log; \
-	  fi; \
-	done
+# the work beside the runs goes one step at a time, databases first. Every step's make recomputes the
+# input hashes of the flows and of the kit update that it reads, and two steps at once could race on them.
+SIGNOFF_WORK = $(SIGNOFF_LABELS:%=signoff-database-%) $(SIGNOFF_LABELS:%=signoff-checks-%) \
+  $(foreach label,$(SIGNOFF_LABELS),signoff-views-$(label) signoff-gls-$(label))
+signoff_pairs = $(filter-out :%,$(join $(wordlist 2,$(words $(1)),$(1)),$(addprefix :,$(1))))
+$(foreach pair,$(call signoff_pairs,$(SIGNOFF_WORK)),$(eval $(subst :,: | ,$(pair))))
 
-# both lanes; the frozen block's database is built before they start
-signoff-lanes:
+# $(call signoff_work,kind,field): one work step of configuration $* into its own log and status.
+# The step always succeeds for make, so that the rest of the schedule goes on, and make signoff reads
+# the statuses. The inner make runs serially, as each step did on its own.
+define signoff_work
+@log=$(SIGNOFF_LOGS)/$*_$(1); \
+if [ $(1) != database ] && [ "$$(cat $(SIGNOFF_LOGS)/$*_database.status 2>/dev/null)" != 0 ]; then \
+  echo "not run: the database of $* failed" > $$log.log; echo 1 > $$log.status; \
+  echo "$(1) $*: not run $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+else \
+  echo "$(1) $*: started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+  $(MAKE) --no-print-directory -j1 $(call signoff_field,$*,$(2)) > $$log.log 2>&1; echo $$? > $$log.status; \
+  echo "$(1) $*: exit $$(cat $$log.status) $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+fi
+endef
+
+.PHONY: signoff-all $(SIGNOFF_WORK) $(SIGNOFF_LABELS:%=signoff-run-%)
+
+$(SIGNOFF_LABELS:%=signoff-database-%): signoff-database-%:
+	$(call signoff_work,database,3)
+
+$(SIGNOFF_LABELS:%=signoff-checks-%): signoff-checks-%: signoff-database-%
+	$(call signoff_work,checks,4)
+
+$(SIGNOFF_LABELS:%=signoff-views-%): signoff-views-%: signoff-database-%
+	$(call signoff_work,views,5)
+
+$(SIGNOFF_LABELS:%=signoff-gls-%): signoff-gls-%: signoff-database-%
+	$(call signoff_work,gls,6)
+
+# a whole sign-off run with the peak memory of its process tree; a configuration without a database gets no run
+$(SIGNOFF_LABELS:%=signoff-run-%): signoff-run-%: signoff-database-%
+	@log=$(SIGNOFF_LOGS)/$*; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/$*_database.status 2>/dev/null)" = 0 ]; then \
+	  echo "run $*: started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+	  $(SIGNOFF_PEAK) $$log.peak -- $(SIGNOFF_RUN) signoff/$(call signoff_field,$*,2).toml $(SIGNOFF_FLAGS) > $$log.log 2>&1; \
+	  echo $$? > $$log.status; \
+	  echo "run $*: exit $$(cat $$log.status) $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+	else \
+	  echo "no run: the database of $* failed" > $$log.log; echo 1 > $$log.status; \
+	  echo "run $*: not run $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
+	fi
+
+signoff-all: $(SIGNOFF_LABELS:%=signoff-run-%) $(SIGNOFF_WORK)
+
+# two jobs: the chain of whole runs, and the work beside it
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.ready $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/*.peak $(SIGNOFF_LOGS)/*.log
-	@echo ok > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(firstword $(SIGNOFF_CONFIGS)))).ready
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs & runs=$$!; \
-	$(MAKE) --no-print-directory signoff-work || status=1; \
-	for entry in $(SIGNOFF_CONFIGS); do \
-	  label=$${entry%%:*}; [ -e $(SIGNOFF_LOGS)/$$label.ready ] || echo failed > $(SIGNOFF_LOGS)/$$label.ready; \
-	done; \
-	wait $$runs || status=1; \
-	for entry in $(SIGNOFF_CONFIGS); do \
-	  label=$${entry%%:*}; [ "$$(cat $(SIGNOFF_LOGS)/$$label.status 2>/dev/null)" = 0 ] || status=1; \
-	done; \
-	cat $(SIGNOFF_LOGS)/lanes.log; exit $$status
-
-# The lanes with stand-ins for the runs and the work: the order must hold (no run before its
-# database, one run at a time), and a failed flow, a failed run and a failed step must each fail.
-SIGNOFF_LANES_SELFTEST = build/signoff_lanes_selftest
-signoff-lanes-selftest:
-	@rm -rf $(SIGNOFF_LANES_SELFTEST); mkdir -p $(SIGNOFF_LANES_SELFTEST)
-	@status=0; \
-	for case in good flow_fails run_fails step_fails; do \
-	  dir=$(SIGNOFF_LANES_SELFTEST)/$$case; mkdir -p $$dir; \
-	  fail_target=none; fail_run=0; \
-	  case $$case in flow_fails) fail_target=selftest-flow-b;; run_fails) fail_run=1;; step_fails) fail_target=selftest-step;; esac; \
-	  $(MAKE) --no-print-directory signoff-lanes SIGNOFF_LOGS=$$dir SIGNOFF_WAIT_SECONDS=1 SIGNOFF_FLAGS= \
-	    SIGNOFF_RUN="sh scripts/signoff_lanes_stub.sh $$dir $$fail_run" SIGNOFF_PEAK="sh scripts/signoff_lanes_stub.sh $$dir peak" \
-	    SIGNOFF_CONFIGS="a:x:a.toml b:y:b.toml c:z:c.toml" \
-	    SIGNOFF_WORK="a_work:selftest-step b_flow:selftest-flow-b:b c_flow:selftest-pass:c late:selftest-step" \
-	    SELFTEST_DIR=$$dir SELFTEST_FAIL=$$fail_target > $$dir/make.log 2>&1; rc=$$?; \
-	  if [ $$case = good ]; then \
-	    if [ $$rc -ne 0 ]; then echo "FAIL  good: the lanes failed"; status=1; \
-	    elif ! python3 scripts/signoff_lanes_order.py $$dir/events $(SIGNOFF_LANES_NEEDS) > $$dir/order.log; then \
-	      echo "FAIL  good: $$(cat $$dir/order.log)"; status=1; \
-	    else echo "pass  good: $$(tail -n 1 $$dir/order.log)"; fi; \
-	  elif [ $$rc -eq 0 ]; then echo "FAIL  $$case: the lanes passed"; status=1; \
-	  else echo "pass  $$case: the lanes failed"; fi; \
-	done; \
-	printf 'run b.toml start\nrun b.toml end\nwork selftest-flow-b end\nrun a.toml start\nrun c.toml start\n' > $(SIGNOFF_LANES_SELFTEST)/bad_events; \
-	if python3 scripts/signoff_lanes_order.py $(SIGNOFF_LANES_SELFTEST)/bad_events $(SIGNOFF_LANES_NEEDS) > $(SIGNOFF_LANES_SELFTEST)/bad_order.log; then \
-	  echo "FAIL  bad order: the order check passed"; status=1; \
-	else echo "pass  bad order: $$(grep -c '^order:' $(SIGNOFF_LANES_SELFTEST)/bad_order.log) breaches found"; fi; \
-	exit $$status
-SIGNOFF_LANES_NEEDS = a.toml= b.toml=selftest-flow-b c.toml=selftest-pass
-
-.PHONY: selftest-step selftest-flow-b selftest-pass
-selftest-step selftest-flow-b selftest-pass:
-	@echo "work $@ start" >> $(SELFTEST_DIR)/events; sleep 2; echo "work $@ end" >> $(SELFTEST_DIR)/events
-	@[ "$(SELFTEST_FAIL)" != $@ ]
-
-signoff: $(FLOW_DIR)/final.odb
-	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/*.peak $(SIGNOFF_LOGS)/*.log
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-lanes || status=1; \
-	grep -h -i -E '^(own checks|eco checks|speed grade checks|compact checks)' $(SIGNOFF_LOGS)/frozen_checks.log \
-	  $(SIGNOFF_LOGS)/eco_checks.log $(SIGNOFF_LOGS)/speed_grade_checks.log $(SIGNOFF_LOGS)/compact_checks.log; \
+	$(MAKE) --no-print-directory -j2 signoff-all || status=1; \
+	cat $(SIGNOFF_LOGS)/schedule.log; \
+	grep -h -i -E '^[a-z ]*checks (passed|failed)' $(SIGNOFF_LABELS:%=$(SIGNOFF_LOGS)/%_checks.log); \
 	for entry in $(SIGNOFF_CONFIGS); do \
-	  label=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; config=$${rest#*:}; \
+	  label=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; \
 	  echo "$$label: $$(tail -n 1 $(SIGNOFF_LOGS)/$$label.log)"; \
-	  [ "$$(cat $(SIGNOFF_LOGS)/$$label.status 2>/dev/null)" = 0 ] || status=1; \
 	  cat $(SIGNOFF_LOGS)/$$label.peak || status=1; \
-	  $(SIGNOFF_TIMES) build/signoff/$$name $$config > $(SIGNOFF_LOGS)/$${label}_times.log 2>&1 || status=1; \
+	  $(SIGNOFF_TIMES) build/signoff/$$name signoff/$$name.toml > $(SIGNOFF_LOGS)/$${label}_times.log 2>&1 || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$${label}_times.log; \
 	done; \
-	grep -h '^views check' $(SIGNOFF_LOGS)/views.log; \
-	grep -h '^gls ' $(SIGNOFF_LOGS)/gls.log; \
+	grep -h '^views check' $(SIGNOFF_LABELS:%=$(SIGNOFF_LOGS)/%_views.log); \
+	grep -h '^gls ' $(SIGNOFF_LABELS:%=$(SIGNOFF_LOGS)/%_gls.log); \
+	for step in $(SIGNOFF_LABELS) $(foreach kind,database checks views gls,$(SIGNOFF_LABELS:%=%_$(kind))); do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ] || { echo "failed: $$step"; status=1; }; \
+	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, $$(sort -k3 -n -r $(SIGNOFF_LOGS)/*.peak | head -n 1 | cut -d, -f1) in the largest sign-off run"; \
 	exit $$status
 
-# make signoff with the release bars in place of recording: the four databases rebuilt from a clean
+# make signoff with the release bars in place of recording: the databases rebuilt from a clean
 # checkout, and each sign-off run compared with the committed record (nothing may be open)
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -1,7 +1,7 @@
 Grosseto-TLB design review
 ==========================
 
-Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan, rows R13 to R16 from a second review of the plan, R17 from the idle-power report of run r16, and R18 and R19 from a review of that change by a reviewer who had no part in it. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
+Each row is a case that was worked through the plan as first written and broke it, with the fix now in Grosseto-TLB plan and Grosseto-TLB interface and the run that covers it. Rows R1 to R12 come from the first review of the plan, rows R13 to R16 from a second review of the plan, R17 from the idle-power report of run r16, R18 and R19 from a review of that change by a reviewer who had no part in it, and R20 to R29 from the review of the held response port change for the compact derivative's ECO database by a reviewer who had no part in it, with R30 from the protocol model of that change. A covering run marked planned has not been run yet, and no result is claimed for it. Bench results are those of ``make bench`` at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,58 @@ Each row is a case that was worked through the plan as first written and broke i
      - minor, because the function is right and only the plan was incomplete
      - The plan's row names every load handshake step.
      - None needed beyond the bench's ring and resets runs, which pass.
+   * - R20
+     - Held port change as first proposed, round robin over walkers with entries searched as they stand. A walker ahead of the waiting one keeps taking joins from a ready port while the table refills, so three such walkers delay the waiting miss to 906 cycles against the proposed bound of 624, eight to 2,451, and with fills off one search never ends.
+     - serious
+     - Walkers are searched in passes, and only entries present at the start of a pass are answered in it (Grosseto-TLB plan, Held response ports). The bound is derived from two passes, B = 1,152 cycles at 56 walkers.
+     - backpressure run with ``+held_port_rules`` (held-port phase, slowest miss 366 cycles) and held_port run (379 cycles), both against 1,152.
+   * - R21
+     - A search ended after three cycles without a find. A park that takes the send register in the cycle after a take stretches the gap, so the search ends with entries left and the held port's ready pattern sets how many rounds a walker waits.
+     - serious
+     - A search ends in the first cycle that finds nothing while the hold and send registers are empty.
+     - backpressure and held_port runs with ``+held_port_rules``.
+   * - R22
+     - A response taken before a command's mark is parked with its stale bit clear. The Free phase and the drain both miss it, so the port can give a translation read before the command after the acknowledge.
+     - serious
+     - The mark sets the stale bit of the hold register, the send register and every park (Grosseto-TLB interface, Held response port, commands paragraph).
+     - commands run with ``+held_port_rules`` (parked responses in and out of the command's scope) and the protocol model's ``MARK_RESPONSE_REGISTERS`` variant.
+   * - R23
+     - With the walker limit at 16, a held port with 24 outstanding misses takes every walker it may, the merge stalls and every other port's lookups stop at the miss credits.
+     - serious
+     - The interface requires a walker limit of at least L + 8 = 32 for the guarantee.
+     - Stated in Grosseto-TLB interface and integration notes. No run sets the limit below 32 with a port held (listed in the testbench's weaknesses).
+   * - R24
+     - The requester limit as first worded can't be met, because a requester can't know in advance that it will stall.
+     - minor
+     - The limit holds at all times and counts hits too, and an L1 TLB crossbar that shares a port counts for all its L1 TLBs. The block does not enforce it, because counting would change the request ports' ready registers, which the ECO leaves as they are.
+     - The bench keeps every requester at 24 outstanding during a hold.
+   * - R25
+     - A parked response that loads the send register leaves its port's last slot unprotected for one cycle, so it can go back to its park, up to seven times.
+     - minor
+     - No change: the lookup half stays as released. The bound allows for the moves, and a port that is ready in every cycle never parks.
+     - held_port and backpressure runs; protocol model (no queue overflow).
+   * - R26
+     - Every command waits for a held port, whatever its scope, because the drain counts every queued response.
+     - minor
+     - Stated in the interface, with the rule that a driver must not make a port's release wait for an acknowledge.
+     - commands run with ``+held_port_rules`` (command outside the held port's scope).
+   * - R27
+     - One port's walk responses leave at most one every three cycles, so walks joined several times from one port are answered more slowly.
+     - minor
+     - No change; the figures are measured and stated (Grosseto-TLB plan, Held response ports).
+     - workload run (2.289 responses a cycle) and merge_storm run.
+   * - R28
+     - The first mask took the port of the entry being taken from the request select, a long path back into every match register.
+     - minor
+     - The cycle after any take finds nothing, so the mask uses registers only.
+     - ECO sign-off timing.
+   * - R29
+     - The change needs about 300 flops against 101 spare flops, and its new clock sinks land where the derivative's skew has 2.8 ps of room.
+     - minor
+     - An all-layer ECO, with the skew checked on the placed patch before routing (Grosseto-TLB plan, Held response ports).
+     - ``make ce-skew-placed`` and the own skew check on the ECO database.
+   * - R30
+     - Protocol model of the change: an acknowledge while a stale response waits in a park, when its entry was taken in the mark cycle and the walker freed before the Free phase looked.
+     - serious
+     - The same rule as R22.
+     - Protocol model (walk responses model, ``MARK_RESPONSE_REGISTERS`` variant fails, design passes).

@@ -389,3 +389,21 @@ Where requests meet
      - The core captures holding registers that do not change during the handshake, so its copy is either the old or the new configuration. A new load follows the reset.
    * - A ring read against a core reset
      - The read returns the last captured snapshot.
+
+Held response port (compact derivative's ECO database)
+------------------------------------------------------
+
+This section applies only to the compact derivative's ECO database (configuration ``grosseto_tlb_compact_eco``). The four released configurations keep the behaviour given above, in which a walk response waits for its port and holds back the walk responses of every other port while it waits.
+
+A response port is held when ``rspP_ready`` stays low, for any number of cycles. While one port is held, the ports that stay ready are served as if it were not:
+
+* Their hits are answered as given under Response ports, with the same latency and throughput.
+* Each of their misses, including one that joined a walk started by a request of the held port, is answered with ``rspQ_valid`` high no later than B cycles after the handshake of the last table read of its walk (the R beat), where B = 6 x (``WALKERS`` + 2 x ``WALKERS``) + 144, 1,152 cycles at 56 walkers. The bound holds when every port other than the held one takes a response in every cycle and every requester keeps to the limit below. It does not depend on how long the held port stays held.
+
+B is a worst case over every mix of traffic. With one table read per walk and few joins, a miss is answered within a few tens of cycles of its R beat, as in the released configurations.
+
+When the held port takes responses again, its waiting responses follow in the order given under Response ports.
+
+Commands keep their order rules. Every walk response that has left the PRT but is not yet in its response queue counts as stale for a command, whatever its VMID, and every response in a queue counts for the drain. So while a port is held with a full queue, a command of any scope is acknowledged only after the held port has taken enough responses, and ``cmd_ready`` stays low meanwhile. A driver must not make the release of a held port wait for a command's acknowledge.
+
+Requester limit. The ports share the walkers, the PRT and the miss queues, and the block does not limit what one port takes of them. Every requester must keep at most L = 24 requests outstanding on its port at all times, where a request is outstanding from its acceptance until its response is taken, hits included. A requester can't know when it will be held, so the limit can't wait for the hold. Where several L1 TLBs share a port, the L1 TLB crossbar must count for them together. With the limit a held port occupies at most 24 walkers, 24 PRT entries and 24 miss-queue entries. The walker limit in the configuration registers must be at least L + 8 = 32, so that the other ports keep at least 8 walkers. A requester that breaks the limit, or a walker limit below 32, can stall the misses and then the hits of every port until the held port takes responses again.

@@ -667,3 +667,33 @@ The clock tree is built as in the release, and the post-route stage balances the
 
 Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42, rebuilt byte for byte with the same figures by the release run r47): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
 
+
+Held response ports (compact derivative's ECO database)
+-------------------------------------------------------
+
+The compact derivative's ECO database changes the walk response path so that a response port that stops taking responses holds back no other port (Grosseto-TLB interface, Held response port). The change is confined to ``tlb_walk_rsp`` and ``tlb_prt`` and their wiring in ``tlb_walk``. The lookup half, the interface between the halves and the command engine keep their RTL, so the send register keeps its meaning at the response queues: ``wrsp_want`` one-hot by port, ``wrsp_valid`` high when the wanted port has space, and a lookup may take a queue's last slot only while no walk response wants that port. The released configurations keep the path described under Walk responses and response credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Rule
+   * - Park registers
+     - One for each port, with the response fields and a stale bit. A response in the send register whose port has no space moves to its port's park, so the send register is empty again in the next cycle.
+   * - Send register loading
+     - The hold register first, under the released rule (the send register is empty or its response is written). Otherwise the lowest park whose port has space. The take keeps its released function.
+   * - One response a port in flight
+     - The search finds no entry of a port whose response is in the hold register, the send register on its way to the park, or the park. The cycle after any take finds nothing, so the mask needs no port from the request select. A park therefore never takes a second response.
+   * - Search mask
+     - Each entry's match register is loaded with the mask of the next cycle, ``block_next[p]``, so the priority select and the request select are the released ones.
+   * - Passes
+     - Walkers are searched in round robin from the one searched last. A pass starts when the order comes round to the lowest walker, and only entries present at the start of the pass (``current``) are answered in it. A search ends in the first cycle that finds nothing while the hold and send registers are empty.
+   * - Commands
+     - The mark sets the stale bit of the hold register, the send register and every park, since none of them carries its VMID, so the Free phase waits until they are queued and the drain counts them.
+
+The bound B of the interface follows from the passes. A walker's respond flag is seen 4 cycles after its R beat. The walker is visited in the pass that is running or in the next one, and the entry of its request is current by then, because it was in the table when the walk ended. A pass visits each walker once, at 3 cycles a visit without a take, and answers only current entries, at most 2 x ``WALKERS``, at 3 cycles a take at most. Two passes take at most 6 x (``WALKERS`` + 2 x ``WALKERS``) cycles, 1,008 at 56 walkers. The remaining 144 cycles cover the respond flag, the hold and send registers, 8 cycles in a ready port's queue, and parked responses of ports that take responses again, which can move to the send register and back to their park up to 7 times before their port's last slot is kept for them.
+
+A port's walk responses now leave at most one every three cycles, and the cycle after a take finds nothing, against one a cycle before. The miss interval of the miss_stream run is unchanged (7.444 cycles at 56 walkers, 417 cycles of walk occupancy). Responses joined several times from one port are answered more slowly: the workload run gives 2.289 responses a cycle against 2.749, and the merge storm on many pages makes 87 table reads against 63.
+
+The requester limit L = 24 of the interface keeps a held port to 24 walkers and 24 PRT entries. The block does not enforce it, because counting outstanding requests would change the request ports' ready registers, which the ECO leaves as they are.

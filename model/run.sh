@@ -5,7 +5,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../build/model}
 shift || true
-models=${*:-messages pipeline}
+models=${*:-messages pipeline walk_responses}
 threads=${MODEL_THREADS:-4}
 time_limit=${MODEL_TIME_LIMIT:-300}
 cflags="-std=gnu11 -O2 -mcx16"
@@ -24,6 +24,14 @@ variants_pipeline=(
   "WALKER_WRITE_IN_MERGE_CYCLE|two walkers for one page"
   "STALE_CHECK_AT_GRANT|no entry in scope read before an acknowledged command"
   "ACK_WAITS_FOR_DRAIN|no response in scope read before an acknowledged command is still queued"
+)
+variants_walk_responses=(
+  "PARK_REGISTERS|deadlock"
+  "IN_FLIGHT_MASK|a park never receives a response while full"
+  "PARKS_IN_FREE_PHASE|no acknowledge while a stale response is before its queue output"
+  "ROUND_ROBIN_WALKERS|with the held port stopped, every walk response of the other ports reaches its queue"
+  "MARK_RESPONSE_REGISTERS|no acknowledge while a stale response is before its queue output"
+  "LAST_SLOT_TO_WALK_RESPONSE|no response queue overflows"
 )
 
 for tool in rumur cc timeout; do

@@ -130,7 +130,9 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The early step has already held the same constraints to the placed netlist (constrained, exceptions, sdc).
 # On the routed design those three took 19 minutes, so CI leaves them to make signoff.
 CI_LAYOUT_CHECKS ?= macros,placement,grid,routing,parasitics,slack,electrical
-CI_STEPS = ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
+# the compact derivative's ECO has its sign-off groups on the patched sources early in this lane; its
+# layout runs in make signoff, as the kit update's does
+CI_STEPS = ci-function ce-ci-function place early check-floorplan finish ci-layout equivalence scan-shift bench-reset-x skew vt-share
 # the speed grade and the compact derivative beside them, one after the other: each one's sign-off
 # groups on the sources, its flow to GDS, its early checks and its proof. The speed grade's routed layout
 # checks (15 minutes) are left to make signoff, whose whole run holds them, so that CI stays near 30 minutes.
@@ -188,7 +190,8 @@ SIGNOFF_CONFIGS ?= \
   frozen:grosseto_tlb:finish:signoff-scripts:views:gls \
   eco:grosseto_tlb_eco:eco-finish:eco-checks:views-eco:gls-eco \
   speed_grade:grosseto_tlb_1250:sg-finish:sg-checks:sg-views:sg-gls \
-  compact:grosseto_tlb_compact:cp-finish:cp-checks:cp-views:cp-gls
+  compact:grosseto_tlb_compact:cp-finish:cp-checks:cp-views:cp-gls \
+  compact_eco:grosseto_tlb_compact_eco:ce-finish:ce-checks:ce-views:ce-gls
 SIGNOFF_LABELS = $(foreach entry,$(SIGNOFF_CONFIGS),$(firstword $(subst :, ,$(entry))))
 signoff_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(SIGNOFF_CONFIGS))))
 
@@ -220,6 +223,7 @@ signoff-times-selftest:
 signoff-run-eco: signoff-run-frozen
 signoff-run-speed_grade: signoff-run-eco
 signoff-run-compact: signoff-run-speed_grade
+signoff-run-compact_eco: signoff-run-compact
 
 # the work beside the runs goes one step at a time, databases first. Every step's make recomputes the
 # input hashes of the flows and of the kit update that it reads, and two steps at once could race on them.
@@ -307,3 +311,4 @@ model:
 include eco/eco.mk
 include flow/speed_grade.mk
 include flow/compact.mk
+include eco/compact/compact_eco.mk

@@ -411,3 +411,24 @@ The derivative carries 101 groups of spare cells for metal-only fixes, 1,010 cel
      - DFFHQNx1
 
 Seventy-five groups stand on an 18 um grid over the standard-cell rows, two beside each of the seven groups of eight walkers, four beside the merge and two in each port's part of the north strip. Every spare input is on its group's ``spare_G_low`` net and every spare output is open. The spares, the tie cells and the tie nets are marked do-not-touch, except the spare flops. No spare is on a scan chain. A spare flop's clock pin is on its tie net, so in a metal-only fix it must be cut from that net and joined to the nearest leaf net of the clock tree, and the fix's timing run must then show that leaf's skew and hold. ``doc/compact_spare_cells.txt`` lists every spare and tie cell with its place, and is written by ``make cp-spare-list`` from the final database.
+
+The compact derivative's ECO database
+-------------------------------------
+
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's.
+
+The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Why
+   * - Every requester keeps at most 24 requests outstanding on its port at all times, from acceptance until its response is taken, hits included. An L1 TLB crossbar that serves several L1 TLBs on one port counts for all of them.
+     - A held port then occupies at most 24 walkers, 24 PRT entries and 24 miss-queue entries, and the other ports keep theirs.
+   * - The walker limit in the configuration registers stays at 32 or more.
+     - With fewer walkers, a held port's 24 requests can take them all and stall every port's misses, then its hits.
+   * - The release of a held response port never waits for a command's acknowledge.
+     - While a port is held with a full queue, every command waits for it, whatever the command's scope.
+
+Every miss of a port that stays ready is answered within 1,152 cycles of its walk's last table read while another port is held, and hits keep their latency. The spare cells of the derivative are all still unused and in place: the change needed 305 new registers against 101 spare flops (``make ce-spare-estimate``), so it was made with new cells in free sites, and ``doc/compact_spare_cells.txt`` lists the spares of the ECO database as well. The scan chains take the 305 new registers next to their nearest scan registers, 21,179 registers in 32 chains, and the chain list is written with the database (``reports/scan_chains.txt``).

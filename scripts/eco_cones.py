@@ -354,10 +354,11 @@ def main():
             continue
         by_value[value].append(net)
 
-    # a layout net stands for a new one only with the same value and the same support
+    # a layout net stands for a new one only with the same value and the same support; a wider cone
+    # can hide a rare term (reset OR a wide AND), which the values never show
     def match(net, value):
         for candidate in by_value.get(value, ()):
-            if new.support(net) <= layout.support(candidate):
+            if new.support(net) == layout.support(candidate):
                 return candidate
         return None
 
@@ -428,6 +429,7 @@ def main():
     gates = {}
     inverted = {}
     reused = set()
+    reuse_pairs = []
 
     def take(net):
         if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
@@ -448,9 +450,11 @@ def main():
         same = match(net, value)
         if same is not None:
             reused.add(same)
+            reuse_pairs.append((net, same, ""))
             return same
         source = match(net, MASK ^ value)
         if source is not None:
+            reuse_pairs.append((net, source, "inverted"))
             if source not in inverted:
                 inverted[source] = f"eco_inv_{len(inverted)}"
                 lines.append(f"eco_net {inverted[source]}")
@@ -536,6 +540,10 @@ def main():
     by_kind = defaultdict(int)
     for master in copied.values():
         by_kind[re.sub(r"x(p?\d+)(p\d+)?(DC)?$", "", strip_vt(master))] += 1
+    with open(f"{out_dir}/eco_reuse.txt", "w") as out:
+        for pair in reuse_pairs:
+            out.write(" ".join(pair).strip() + "\n")
+
     with open(f"{out_dir}/eco_summary.txt", "w") as out:
         out.write(f"registers new {sum(1 for _, s in changed if s == 'new')}, changed {sum(1 for _, s in changed if s != 'new')}, removed {len(removed)}\n")
         out.write(f"cells copied {len(copied)}, inverters {len(inverted)}, enables of {len(gates)} missing clock gates held by {held} muxes, enables patched {len(enables)}, layout nets reused {len(reused)}\n")

@@ -55,7 +55,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # A new leaf whose registers come after the base layout's latest one moves its input to the net of
-# the earliest leaf buffer within 30 um whose input net has at most 12 loads, in up to three rounds.
+# the earliest leaf buffer under the same gate within 30 um whose input net has at most 12 loads, in
+# up to three rounds.
 # Arrivals are the late ones, which the slow corner gives.
 proc clock_arrival {pin} {
   set found ""
@@ -86,6 +87,24 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
+# the gate or port above a clock net, through clock buffers, which a moved leaf must keep
+proc gate_above {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![string match clkbuf_* [$cell getName]] && ![string match eco_clkbuf_* [$cell getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
 set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
   set leaves [leaf_arrivals]
@@ -97,6 +116,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   dict for {name time} $late {
     set buffer [[[$block findNet $name] getFirstOutput] getInst]
+    set gate [gate_above [[$buffer findITerm A] getNet]]
     set best ""
     set best_time $time
     dict for {net leaf_time} $leaves {
@@ -106,7 +126,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set twin [$driver getInst]
       if {![string match clkbuf_* [$twin getName]] || [distance $twin $buffer] > 30.0} continue
       set input [[$twin findITerm A] getNet]
-      if {[llength [$input getITerms]] > 12} continue
+      if {[llength [$input getITerms]] > 12 || [gate_above $input] ne $gate} continue
       set best $input
       set best_time $leaf_time
     }

@@ -43,3 +43,5 @@ r44,d8fddc8,56,make release 1.2 from a clean checkout (frozen),74031,97888,not r
 r45,d8fddc8,56,ECO on the kit update in the release 1.2 run,74031,101286,not run,313.47 x 208.98,0.622,8.4,23.1,0.0,10.1,0,0,r44_release_1_2.rst
 r46,d8fddc8 at 800 ps on the kit update with two balance rounds,56,speed grade in the release 1.2 run,73657,100140,not run,313.47 x 208.98,0.627,18.4,41.6,0.0,9.2,0,0,r44_release_1_2.rst
 r47,d8fddc8 on the kit update in the compact outline,56,compact derivative in the release 1.2 run,75060,97311,14369,284.69 x 189.81,0.724,12.5,39.3,0.0,9.5,0,0,r44_release_1_2.rst
+r49,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: first whole sign-off run (failed equiv; rtl; gatesim; frozen; clocks),77552,102586,14878,284.69 x 189.81,not run,14.3,22.3,0.0,9.0,0,0,r48_compact_eco.rst
+r50,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: rebuilt database and whole sign-off run (SIGNOFF PASS; own skew 119.6 ps),77552,102930,14907,284.69 x 189.81,not run,14.0,27.9,0.0,9.0,0,0,r48_compact_eco.rst

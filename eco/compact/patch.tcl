@@ -243,9 +243,9 @@ timed "legal placement" {
   place_changed $cells_before
 }
 
-# Each new or moved register hangs on a new leaf buffer, which sits beside an existing leaf buffer of
-# the same gate and shares its input, so that the new leaf comes as early as its twin and no leaf of
-# the base tree takes more load. The twin is chosen among the twelve nearest leaves by its registers'
+# Each new or moved register hangs on a new leaf buffer among its registers, which shares the input
+# of an existing leaf buffer of the same gate (its twin), so that no leaf of the base tree takes more
+# load. The twin is chosen among the twelve nearest leaves by its registers'
 # base arrival, nearest the target, with 0.2 ps a micron for distance. A twin is fed by a net of
 # clock buffers only where the gate's tree has such twins. Registers within 12 um of each other that chose the same twin share a buffer, up to ten. Twins on input nets of more
 # than 20 loads, or with three new buffers already, come last.
@@ -363,6 +363,8 @@ foreach group $groups {
   set net [odb::dbNet_create $block eco_clknet_$count]
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
   foreach inst $members {
     set pin [$inst findITerm CLK]
     set old [$pin getNet]
@@ -371,8 +373,12 @@ foreach group $groups {
       lappend old_clocks $old
     }
     $pin connect $net
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
   }
-  $buffer setLocation {*}[$leaf getLocation]
+  # among its registers, so that their clock slew stays low; the twin's net carries the longer wire
+  $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
   $buffer setPlacementStatus PLACED
   incr count
 }

@@ -55,7 +55,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # A new leaf whose registers come after the base layout's latest one moves its input to the net of
-# the earliest leaf buffer under the same gate within 30 um whose input net has at most 12 loads, in
+# the earliest leaf buffer under the same gate within 15 um whose input net has at most 12 loads, in
 # up to three rounds.
 # Arrivals are the late ones, which the slow corner gives.
 proc clock_arrival {pin} {
@@ -124,7 +124,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set driver [[$block findNet $net] getFirstOutput]
       if {$driver eq "NULL" || $driver eq ""} continue
       set twin [$driver getInst]
-      if {![string match clkbuf_* [$twin getName]] || [distance $twin $buffer] > 30.0} continue
+      if {![string match clkbuf_* [$twin getName]] || [distance $twin $buffer] > 15.0} continue
       set input [[$twin findITerm A] getNet]
       if {[llength [$input getITerms]] > 12 || [gate_above $input] ne $gate} continue
       set best $input
@@ -143,6 +143,22 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   load_extracted $eco_rcx_rules clock
   report_slack clock_round$round
+}
+
+# the moved leaves change hold and setup, so repair goes round once more where either misses
+set_case_analysis 0 [get_ports scan_en]
+set setup [worst_slack max]
+set hold [worst_slack min]
+unset_case_analysis [get_ports scan_en]
+if {$setup < $setup_target || $hold < 0} {
+  puts "eco: after the clock moves, setup $setup and hold $hold"
+  repair_round 25
+  hold_base
+  timed "detailed routing" {
+    route_touched repair_after_clock
+  }
+  load_extracted $eco_rcx_rules routed
+  report_slack routed_after_clock
 }
 
 foreach inst [[ord::get_db_block] getInsts] {

@@ -142,7 +142,7 @@ ce-gls: $(CE_DIR)/final.odb $(CE_RTL_LIST)
 	  VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules TB_RTL_LIST=$(CE_RTL_LIST) TB_SRC=$(CE_SRC)/tb TB_RUNS='$(CE_RUNS)'
 
 # the sign-off command's groups on the patched sources, early in CI
-ce-ci-function: $(CE_RTL_LIST)
+ce-ci-function: $(CE_RTL_LIST) $(KIT_FILES)
 	signoff run $(CE_CONFIG) --only lock,design,bench --out $(CI_DIR)/compact_eco
 
 # whether the patch fits the spare cells within 30 um of the registers that it changes

@@ -178,5 +178,5 @@ nothing for 10,500 cycles. The own checks (``make ce-checks``) passed except ske
 scan shift over the 32 chains, the four-state reset check, SLVT 14.0% of 102,930 cells, idle power
 3.5%, no banned cell, the 101 spare groups untouched (0.98% of the standard cells now), and 5,921
 instances added, 344 removed, none resized or moved. Skew is 119.6 ps at SS and stands in
-``signoff/pending``. The views and the timing simulation of the routed netlist have not been run.
+``signoff/pending``. The views pass their check (``make ce-views``: LEF, Liberty at SS, TT and FF with minimum periods of 854.7, 646.9 and 568.1 ps, both SDC files), and the timing simulation of the routed netlist has not been run.
 The checks' lines are in ``runs/signoff_r50.txt``, and the routed layout is ``runs/final_compact_eco.png``.

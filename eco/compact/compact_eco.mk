@@ -132,14 +132,16 @@ ce-spare-cells: $(CE_DIR)/final.odb
 ce-scan-shift: $(CE_DIR)/final.odb
 	@$(CE_MEASURE) scan-shift SCAN_CHAINS=$(CE_DIR)/reports/scan_chains.txt SCAN_DIR=build/scan_compact_eco
 
-# hand-off views and the timing simulation, as for the derivative
+# hand-off views and the timing simulation, as for the derivative; the scan shift takes the ECO's
+# chains, new registers included
 ce-views: $(CE_DIR)/final.odb
 	@$(MAKE) --no-print-directory -o $(CE_DIR)/final.odb views VIEWS_SOURCE=$(CE_DIR) VIEWS_NAME=compact_eco \
 	  VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules
 
 ce-gls: $(CE_DIR)/final.odb $(CE_RTL_LIST)
 	@$(MAKE) --no-print-directory -o $(CE_DIR)/final.odb gls VIEWS_SOURCE=$(CE_DIR) VIEWS_NAME=compact_eco \
-	  VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules TB_RTL_LIST=$(CE_RTL_LIST) TB_SRC=$(CE_SRC)/tb TB_RUNS='$(CE_RUNS)'
+	  VIEWS_RC_RULES=$(KIT_DIR)/rcx_patterns.rules TB_RTL_LIST=$(CE_RTL_LIST) TB_SRC=$(CE_SRC)/tb TB_RUNS='$(CE_RUNS)' \
+	  SCAN_CHAINS=$(CE_DIR)/reports/scan_chains.txt
 
 # the sign-off command's groups on the patched sources, early in CI
 ce-ci-function: $(CE_RTL_LIST) $(KIT_FILES)

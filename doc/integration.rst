@@ -415,7 +415,7 @@ Seventy-five groups stand on an 18 um grid over the standard-cell rows, two besi
 The compact derivative's ECO database
 -------------------------------------
 
-The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. They were built and pass the views check (SS model minimum period 854.7 ps), the timing simulation of the routed netlist has not been run, and the database is not released (README, Status).
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with 108 new leaf buffers and, from the response gate, five branches of 22 buffers that reach the new registers beyond that gate's tree; core clock skew is 58.3 ps at SS and 45.7 ps at FF (r51). The views were built and pass the views check (SS model minimum period 854.7 ps), the timing simulation of the routed netlist passes all 26 runs at SS and FF (r51), and the database is not released (README, Status).
 
 The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
 

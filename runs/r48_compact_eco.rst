@@ -1,10 +1,11 @@
-Compact derivative's ECO: held response port (r48, r49)
-======================================================
+Compact derivative's ECO: held response port (r48 to r51)
+========================================================
 
 r48 is the making of the compact derivative's ECO database (``make ce-finish``) from the derivative's
 final database of release 1.2 (r47, ``final.def`` md5 7a30b673...). r49 is the first whole sign-off
-run on it (``signoff run signoff/grosseto_tlb_compact_eco.toml --record``), which failed, and r50
-is the database rebuilt after the two faults that r49 showed.
+run on it (``signoff run signoff/grosseto_tlb_compact_eco.toml --record``), which failed, r50
+is the database rebuilt after the two faults that r49 showed, and r51 is the database rebuilt with
+clock branches for the new registers far from their gate's tree, which closed the own skew check.
 
 The change and its review
 -------------------------
@@ -100,9 +101,28 @@ placement estimate had been read first (63.7 ps on the derivative itself by the 
    * - The same with moves kept under their own gate (r50 candidate)
      - 70.1 ps
      - ``park_ppn[46]`` at 343.7 ps; clock slew still 152 ps
-   * - New leaf buffers among their registers, moves within 15 um (r50, kept)
+   * - New leaf buffers among their registers, moves within 15 um (r50)
      - 119.6 ps
      - ``park_ppn[46]`` at 392.9 ps behind a long wire from its twin's net; clock slew 40 ps at most
+   * - r50, with each late leaf far from its input's driver moved to a new BUFx16f beside that driver,
+       on the driver's input, and lifted a level where still late
+     - 82.3 ps
+     - ``park_ppn[46]`` at 355.6 ps: 218 um of wire behind the BUFx16f still took 77 ps, and the lifts
+       put long stubs on trunk nets
+   * - r50, with those leaves on chains of BUFx12f from their gate's output, one chain input each on
+       the gate, depth raised one buffer a round while a chain came early
+     - 77.8 ps
+     - a base register, ``search_walker[5]``, at 339.1 ps: five chain inputs on the gate output slowed
+       the gate's whole tree (8.7 ps at its first buffer), and the chains ended early at 261.3 ps
+   * - Chains from one small root buffer a gate, depth set from each chain's measured delay a buffer
+       (r51, kept)
+     - 58.3 ps
+     - the walk cache's base register ``probe_ppn[2]`` at 331.6 ps against the derivative's 329.9 ps;
+       the 355 registers on new leaves from 286.3 to 326.4 ps
+   * - The same for every far leaf, late or not
+     - 58.3 ps
+     - the same register; not kept: one chain end drove 31 leaves, leaf inputs saw up to 97 ps of
+       slew, and setup fell to +9.4 ps
 
 The layout of r49 had 66.4 ps at SS (273.3 to 339.7 ps) against 60 ps. Its new leaf buffers stood
 beside their twins, far from some of their registers, and broke the sign-off limit of 60 ps of clock
@@ -111,7 +131,23 @@ slew to 40 ps, at the price of 119.6 ps of skew (273.3 to 392.9 ps). A sign-off 
 check, so r50 keeps the slew and leaves the skew open. The cause
 is common to every attempt: the new registers sit where free sites were left, up to 29 um from the
 leaves that suit them, and each new leaf buffer loads a parent net that the derivative's balance had
-already set. The miss stands in ``signoff/pending`` as ``compact_eco_skew`` with its figure.
+already set. The miss stood in ``signoff/pending`` as ``compact_eco_skew`` with its figure until r51.
+
+The diagnosis for r51 listed every new leaf buffer with the arrival at its input, its twin's and the
+distance to the driver of its input net (the list is not kept). Of the 108 new leaves, 31 came after
+the derivative's latest register, and all but one of them sat 20 to 218 um from that driver: the
+new registers of the response gate's parks lie at the north-east, 100 um and more beyond that gate's
+tree, and the long wire hung on a BUFx6f or BUFx12f leaf of the base tree with up to 23 other loads.
+A stronger driver at the wire's start was not enough (the first r51 attempt in the table): ASAP7's
+clock layers are resistive enough that 218 um cost 77 ps behind a BUFx16f. The kept layout gives
+such leaves a branch of their own, as a clock tree builder would: one BUFx4 beside the gate (0.53 fF
+more on the gate's output, the only load the branch adds to the base tree), and from it, for each
+group of late far leaves within 30 um, a chain of BUFx4 ending in a BUFx12f, spaced evenly from the
+gate to the leaves. A chain starts as deep as the base tree above its leaves' old input net, and in
+each later round takes the depth that its measured delay a buffer gives for its leaves' registers to
+arrive in the middle of the base range. The response gate got five chains of four and five buffers
+(22 cells with the root) in two rounds. The leaves that the chains took off the base nets also made
+the derivative's latest leaves 10 ps earlier (367.0 to 357.0 ps, latest arrivals).
 
 r49: the first whole sign-off run
 ---------------------------------
@@ -180,3 +216,51 @@ scan shift over the 32 chains, the four-state reset check, SLVT 14.0% of 102,930
 instances added, 344 removed, none resized or moved. Skew is 119.6 ps at SS and stands in
 ``signoff/pending``. The views pass their check (``make ce-views``: LEF, Liberty at SS, TT and FF with minimum periods of 854.7, 646.9 and 568.1 ps, both SDC files), and the timing simulation of the routed netlist has not been run.
 The checks' lines are in ``runs/signoff_r50.txt``, and the routed layout is ``runs/final_compact_eco.png``.
+
+r51: clock branches
+-------------------
+
+The database was rebuilt from r50's patched placement with the clock branches of the skew table's
+kept row (``eco/compact/route.tcl``, be54265); the patch stage did not change. The routing stage took
+163 s: after the three repair rounds, 31 new leaves came after the derivative's latest register,
+30 of them far from their input's driver; five chains were built in the first round and two of them
+changed depth in the second (one from four to five buffers, one taking two more leaves), and one more
+repair round fixed the hold that the earlier clocks had left (-3.2 ps at FF). The flow's figures at
+the end: setup +15.1 ps at SS and hold +9.2 ps at FF beyond the uncertainty.
+
+The whole sign-off run on it (r51, ``--record``) gave SIGNOFF PASS with 29 checks in 29.3 minutes, at
+30.4 GiB of peak memory, with its longest session (the constraint audit) at 23.0 of 180 minutes:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+         note: placement: frozen.except allows 344 changes
+   PASS  clocks       16 of 16 items passed     (clock slew at TT 44.5 ps at most, against 60)
+   PASS  slack        36 of 36 items passed     (setup +27.6 ps, hold +9.0 ps)
+   PASS  ir           2 of 2 items passed       (1.85% on VDD, 1.72% on VSS)
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS grosseto_tlb_compact_eco: 29 passed
+
+The held-port figures are r50's: the slowest miss of a ready port 336 cycles after its last table read
+against 1,152, over 1,566 timed misses. Every own check (``make ce-checks``) passed: equivalence (40 s),
+scan shift over the 32 chains, the four-state reset check, skew 58.3 ps at SS and 45.7 ps at FF, SLVT
+14.0%, idle power 3.5%, no banned cell, the 101 spare groups untouched, and 6,046 instances added, 344
+removed, none resized or moved. ``compact_eco_skew`` left ``signoff/pending``, which is empty again.
+The views pass their check with r50's minimum periods (854.7, 646.9 and 568.1 ps at SS, TT and FF).
+
+The timing simulation of the routed netlist (``make ce-gls``) passed all 26 runs at SS and FF, the
+twelve bench runs with the ECO's flags and the scan shift, with timing-check violations only on
+synchroniser first stages and, in the scan shift, before the first clock edge. Its first try passed
+the 24 bench runs and failed the scan shift at both corners, because the target handed the derivative's
+chain list to the shift bench, which then found four renamed registers missing and 327 new ones on no
+chain; the target now hands over the ECO's own list.
+
+Left open on this database: 1.7 ps of skew room at SS (the derivative's own latest register, in the
+walk cache gate's tree, is 1.7 ps later than in the derivative; the input of that tree's first buffer
+is 1.2 ps later, behind the gate's long output net, which was not traced further); the
+inputs of new leaf buffers that stay on base nets far from their drivers see up to 105 ps of clock
+slew at TT, within the Liberty limits and the electrical check but above the 60 ps that the sign-off
+holds at register pins; and release 1.3 has not been run.
+
+The checks' lines are in ``runs/signoff_r51.txt``, and the routed layout is ``runs/final_compact_eco.png``.

@@ -141,7 +141,7 @@ grosseto_tlb_compact_eco,bench_workload_from_ns,6635.35
 grosseto_tlb_compact_eco,bench_workload_reads_per_cycle,0.13
 grosseto_tlb_compact_eco,bench_workload_responses_per_cycle,2.308
 grosseto_tlb_compact_eco,bench_workload_to_ns,11849.4
-grosseto_tlb_compact_eco,cell_area_um2,14907.4
+grosseto_tlb_compact_eco,cell_area_um2,14916.4
 grosseto_tlb_compact_eco,core_area_um2,54036.6
 grosseto_tlb_compact_eco,die_area_um2,56524.4
 grosseto_tlb_compact_eco,excepted_endpoints,404
@@ -149,12 +149,12 @@ grosseto_tlb_compact_eco,exceptions,10
 grosseto_tlb_compact_eco,hold_slack_ns,0.008975
 grosseto_tlb_compact_eco,max_delays_ns,10.869
 grosseto_tlb_compact_eco,period_ns,0.869
-grosseto_tlb_compact_eco,power_mw,189.981
-grosseto_tlb_compact_eco,setup_slack_ns,0.027904
+grosseto_tlb_compact_eco,power_mw,189.793
+grosseto_tlb_compact_eco,setup_slack_ns,0.027586
 grosseto_tlb_compact_eco,synth_cells,77552
 grosseto_tlb_compact_eco,timed_endpoints,96184
 grosseto_tlb_compact_eco,walk_occupancy_cycles,416.864
-grosseto_tlb_compact_eco,wire_length_um,1.07405e+06
+grosseto_tlb_compact_eco,wire_length_um,1.07344e+06
 grosseto_tlb_eco,bench_hit_latency_cycles,6
 grosseto_tlb_eco,bench_hit_latency_stream_cycles,6
 grosseto_tlb_eco,bench_hits_per_cycle,4

@@ -242,7 +242,7 @@ if [ $(1) != database ] && [ "$$(cat $(SIGNOFF_LOGS)/$*_database.status 2>/dev/n
   echo "$(1) $*: not run $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
 else \
   echo "$(1) $*: started $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
-  $(MAKE) --no-print-directory -j1 $(call signoff_field,$*,$(2)) > $$log.log 2>&1; echo $$? > $$log.status; \
+  $(SIGNOFF_PEAK) $$log.workpeak -- $(MAKE) --no-print-directory -j1 $(call signoff_field,$*,$(2)) > $$log.log 2>&1; echo $$? > $$log.status; \
   echo "$(1) $*: exit $$(cat $$log.status) $$(date -u +%H:%M:%S)" >> $(SIGNOFF_LOGS)/schedule.log; \
 fi
 endef
@@ -276,12 +276,13 @@ $(SIGNOFF_LABELS:%=signoff-run-%): signoff-run-%: signoff-database-%
 
 signoff-all: $(SIGNOFF_LABELS:%=signoff-run-%) $(SIGNOFF_WORK)
 
-# two jobs: the chain of whole runs, and the work beside it
+# two jobs: the chain of whole runs, and the work beside it. Each run's and each work step's process
+# tree has its peak memory measured, and so has the whole schedule, runs and work together.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/*.peak $(SIGNOFF_LOGS)/*.log
+	@rm -f $(SIGNOFF_LOGS)/*.status $(SIGNOFF_LOGS)/*.peak $(SIGNOFF_LOGS)/*.workpeak $(SIGNOFF_LOGS)/*.log
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-all || status=1; \
+	$(SIGNOFF_PEAK) $(SIGNOFF_LOGS)/schedule.total -- $(MAKE) --no-print-directory -j2 signoff-all || status=1; \
 	cat $(SIGNOFF_LOGS)/schedule.log; \
 	grep -h -i -E '^[a-z ]*checks (passed|failed)' $(SIGNOFF_LABELS:%=$(SIGNOFF_LOGS)/%_checks.log); \
 	for entry in $(SIGNOFF_CONFIGS); do \
@@ -296,7 +297,9 @@ signoff:
 	for step in $(SIGNOFF_LABELS) $(foreach kind,database checks views gls,$(SIGNOFF_LABELS:%=%_$(kind))); do \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ] || { echo "failed: $$step"; status=1; }; \
 	done; \
-	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, $$(sort -k3 -n -r $(SIGNOFF_LOGS)/*.peak | head -n 1 | cut -d, -f1) in the largest sign-off run"; \
+	test -s $(SIGNOFF_LOGS)/schedule.total || { echo "failed: no peak memory of the schedule"; status=1; }; \
+	echo "largest work step beside the runs: $$(sort -k3 -n -r $(SIGNOFF_LOGS)/*.workpeak | head -n 1)"; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, $$(sort -k3 -n -r $(SIGNOFF_LOGS)/*.peak | head -n 1 | cut -d, -f1) in the largest sign-off run, $$(cut -d, -f1 $(SIGNOFF_LOGS)/schedule.total) for runs and work together"; \
 	exit $$status
 
 # make signoff with the release bars in place of recording: the databases rebuilt from a clean

@@ -218,7 +218,7 @@ signoff-times-selftest:
 	  else echo "pass  $$case: $$(tail -n 1 $(SIGNOFF_TIMES_SELFTEST)/$$case.log)"; fi; \
 	done; exit $$status
 
-# one whole run at a time, each after the one before it, because a run took up to 30.4 GiB (r47) on a
+# one whole run at a time, each after the one before it, because a run took up to 31.7 GiB (r52) on a
 # machine of 47 GB. A run also waits for its own database.
 signoff-run-eco: signoff-run-frozen
 signoff-run-speed_grade: signoff-run-eco

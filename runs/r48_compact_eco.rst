@@ -1,4 +1,4 @@
-Compact derivative's ECO: held response port (r48 to r51)
+Compact derivative's ECO: held response port (r48 to r52)
 ========================================================
 
 r48 is the making of the compact derivative's ECO database (``make ce-finish``) from the derivative's
@@ -6,6 +6,7 @@ final database of release 1.2 (r47, ``final.def`` md5 7a30b673...). r49 is the f
 run on it (``signoff run signoff/grosseto_tlb_compact_eco.toml --record``), which failed, r50
 is the database rebuilt after the two faults that r49 showed, and r51 is the database rebuilt with
 clock branches for the new registers far from their gate's tree, which closed the own skew check.
+r52 is a sign-off run under the release bars on that database, rebuilt from nothing.
 
 The change and its review
 -------------------------
@@ -259,8 +260,20 @@ chain; the target now hands over the ECO's own list.
 Left open on this database: 1.7 ps of skew room at SS (the derivative's own latest register, in the
 walk cache gate's tree, is 1.7 ps later than in the derivative; the input of that tree's first buffer
 is 1.2 ps later, behind the gate's long output net, which was not traced further); the
-inputs of new leaf buffers that stay on base nets far from their drivers see up to 105 ps of clock
-slew at TT, within the Liberty limits and the electrical check but above the 60 ps that the sign-off
-holds at register pins; and release 1.3 has not been run.
+inputs of new leaf buffers that stay on base nets far from their drivers see up to 104.9 ps of clock
+slew at TT (37 of 108 over 60 ps), within the Liberty limits and the electrical check; the derivative's
+own tree has the same at its buffer inputs (113.2 ps at worst, 22 of 1,506 over 60 ps), and the
+sign-off's 60 ps at register pins holds (44.5 ps); and release 1.3 has not been run.
+
+r52: the release bars on a rebuilt database
+-------------------------------------------
+
+To see whether a release can rebuild it, the ECO database was removed and made again with
+``make ce-finish`` from the patched sources on (3.6 minutes): synthesis, the patch generator, the
+patch, routing and the finish gave the same ``final.def`` (md5 6f4655d6bc2d...) and ``final.v`` as
+r51's. A whole sign-off run under the release bars on it (``signoff run ... --release --out``, r52,
+at 00f4994) gave SIGNOFF PASS with 30 checks, the record check matching all 56 figures of r51, in 24.0
+minutes at 31.7 GiB of peak memory, the most of any run so far. It is a trial, not release 1.3,
+which makes all five databases from a clean checkout.
 
 The checks' lines are in ``runs/signoff_r51.txt``, and the routed layout is ``runs/final_compact_eco.png``.

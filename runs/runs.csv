@@ -46,3 +46,4 @@ r47,d8fddc8 on the kit update in the compact outline,56,compact derivative in th
 r49,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: first whole sign-off run (failed equiv; rtl; gatesim; frozen; clocks),77552,102586,14878,284.69 x 189.81,not run,14.3,22.3,0.0,9.0,0,0,r48_compact_eco.rst
 r50,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: rebuilt database and whole sign-off run (SIGNOFF PASS; own skew 119.6 ps),77552,102930,14907,284.69 x 189.81,not run,14.0,27.9,0.0,9.0,0,0,r48_compact_eco.rst
 r51,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: clock branches for far late leaves and whole sign-off run (SIGNOFF PASS; own skew 58.3 ps),77552,103055,14916,284.69 x 189.81,not run,14.0,27.6,0.0,9.0,0,0,r48_compact_eco.rst
+r52,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: database rebuilt byte for byte and a whole sign-off run under the release bars (SIGNOFF PASS; record 56 of 56),77552,103055,14916,284.69 x 189.81,not run,14.0,27.6,0.0,9.0,0,0,r48_compact_eco.rst

@@ -260,7 +260,7 @@ module grosseto_tlb_tb;
     end else if (reset_low) begin
       reset_low = 0;
       reset_end_edge = edge_count;
-      ring_low_at_core_release = ring_reset_low && ring_edge_count - ring_fall_edge >= 6;
+      ring_low_at_core_release = ring_reset_low;
     end
   end
 
@@ -286,6 +286,11 @@ module grosseto_tlb_tb;
       end
     end
 
+    // the logic is in reset from the fourth cycle after rst_n falls
+    if (reset_low && edge_count >= reset_start_edge + 3 && axi_arvalid === 1'b1) begin
+      fail("axi_arvalid high in the internal core reset");
+    end
+
     // inside the core reset
     if (reset_low && edge_count >= reset_start_edge + 6) begin
       if (!doomed_dropped) begin
@@ -299,7 +304,7 @@ module grosseto_tlb_tb;
     if (!reset_low) doomed_dropped = 0;
 
     // ports stay closed until the initial sweep and the configuration load
-    if (!ports_open && !reset_low && edge_count >= reset_start_edge + 7
+    if (!ports_open && !reset_low && edge_count >= reset_start_edge + 3
         && (any_valid(req_ready) || cmd_ready === 1'b1 || axi_rready === 1'b1)) begin
       ports_open = 1;
       ports_open_edge = next_edge;
@@ -312,7 +317,7 @@ module grosseto_tlb_tb;
       end
       model.clear_dropped();
     end
-    if (!ports_open && reset_low && edge_count >= reset_start_edge + 7
+    if (!ports_open && reset_low && edge_count >= reset_start_edge + 3
         && (any_valid(req_ready) || cmd_ready === 1'b1 || axi_rready === 1'b1)) begin
       fail("a port is open while the core is in reset");
     end
@@ -715,6 +720,7 @@ module grosseto_tlb_tb;
   endfunction
 
   `include "tlb_tests.svh"
+  `include "tlb_tests_added.svh"
 
   initial begin
     model = new();
@@ -742,6 +748,7 @@ module grosseto_tlb_tb;
       "wake": test_wake();
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    added_cases(test_name);
     wait_quiet();
     finish_run();
   end

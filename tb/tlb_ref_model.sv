@@ -529,9 +529,11 @@ package tlb_ref_pkg;
         end
       end
 
+      // cycles from the acceptance to the response's handshake, which is its first valid
+      // cycle when the requester is ready
       if (measure_latency) begin
-        if (take_edge - 1 - request.accept_edge > latency_max) latency_max = take_edge - 1 - request.accept_edge;
-        latency_sum += take_edge - 1 - request.accept_edge;
+        if (take_edge - request.accept_edge > latency_max) latency_max = take_edge - request.accept_edge;
+        latency_sum += take_edge - request.accept_edge;
         latency_count++;
       end
 

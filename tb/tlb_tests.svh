@@ -1689,7 +1689,7 @@ task automatic wake_requests(bit [3:0] ports, int vmid, logic [35:0] pages [4], 
       fail($sformatf("%0d hits after a long idle answered within 20 cycles, expected %0d", model.responses_total - responses,
                      $countones(ports & hits)));
     end
-    if (model.latency_max != 6) fail($sformatf("a hit after a long idle answered after %0d cycles, expected 6", model.latency_max));
+    if (model.latency_max != 7) fail($sformatf("a hit after a long idle answered after %0d cycles, expected 7", model.latency_max));
     if (model.latency_max > wake_latency) wake_latency = model.latency_max;
   end
   wait_quiet();

@@ -7,7 +7,7 @@ TB_SRC ?= tb
 TB_CELLS = $(TB_SRC)/cells/ICGx2_ASAP7_75t_L.v
 TB_FILES = $(TB_SRC)/tlb_ref_model.sv $(TB_SRC)/tlb_tb_pkg.sv $(TB_SRC)/tlb_req_driver.sv $(TB_SRC)/tlb_rsp_checker.sv \
   $(TB_SRC)/tlb_axi_hub.sv $(TB_SRC)/tlb_cmd_driver.sv $(TB_SRC)/tlb_ring_driver.sv $(TB_SRC)/grosseto_tlb_tb.sv
-TB_INCLUDES = $(TB_SRC)/tlb_tests.svh
+TB_INCLUDES = $(TB_SRC)/tlb_tests.svh $(TB_SRC)/tlb_tests_added.svh
 TB_PERIOD ?= +period_ns=0.869
 TB_SEED ?= 1
 

@@ -79,3 +79,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 10000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ring_rst_n also reaches a two-flop synchroniser in the core clock, which holds off
+# the configuration load while the ring is in reset. Its bound counts from the end of
+# the input's ring budget (5000 ps) and allows one core period after it
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk] 5869

@@ -23,18 +23,18 @@ Clocks and resets
 Each reset is synchronised in its own domain by two flip-flops and then distributed through two register stages, so the logic enters reset 4 cycles after the reset input falls and leaves it 4 cycles after the input rises. The reset also opens every clock gate. The 16-cycle minimum of ``rst_n`` is the 4 cycles that the reset takes to reach the AXI master, plus up to 11 cycles of the memory hub's own reset latency, plus one cycle. The memory hub must be reset by the same ``rst_n``, so that no read issued before a core reset returns after it.
 
 Core reset alone (``rst_n``)
-  Every core register is cleared, every walk is abandoned, and every request not yet answered is dropped without a response. A command in progress is abandoned without an acknowledge, and a pending acknowledge and every queued response are withdrawn. ``axi_arvalid`` is low from the first cycle of the internal reset. The configuration registers live in the ring domain and keep their values. After the reset ends, the core clears every TLB entry, every walk-cache entry and every VMID binding by an initial sweep of 256 cycles, and loads its copy of the configuration over the ring domain's handshake. ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low until both have finished. The status counters restart from zero.
+  Every core register is cleared, every walk is abandoned, and every request not yet answered is dropped without a response. A command in progress is abandoned without an acknowledge, and a pending acknowledge and every queued response are withdrawn. ``axi_arvalid``, ``axi_rready``, ``cmd_ready`` and every ``reqP_ready`` are low from the first cycle of the internal reset. The configuration registers live in the ring domain and keep their values. After the reset ends, the core clears every TLB entry, every walk-cache entry and every VMID binding by an initial sweep of 256 cycles, and loads its copy of the configuration over the ring domain's handshake. ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` stay low until both have finished. The status counters restart from zero.
 
 Ring reset alone (``ring_rst_n``)
   The configuration registers return to their reset values, and a configuration load is started after the reset ends, so the core's copy takes the reset values too. Words on the ring during the reset are dropped. The core keeps running, and its ports stay open. Until the new load completes, the core works with the configuration it had.
 
 Both resets together
-  The core waits for the first configuration load after its own reset, so its ports open only after the ring has left reset as well.
+  The core takes no configuration load while ``ring_rst_n`` is low and waits for the first load after its own reset, so its ports open only after the ring has left reset and a load after that has completed, however the two resets overlap, from power-up too.
 
 Request ports
 -------------
 
-There are four request ports (P = 0 to 3), each a valid and ready handshake. A request is accepted in a cycle where ``reqP_valid`` and ``reqP_ready`` are both high. ``reqP_ready`` is driven straight from a register, so it never depends on ``reqP_valid`` in the same cycle. A port accepts up to one request per cycle.
+There are four request ports (P = 0 to 3), each a valid and ready handshake. A request is accepted in a cycle where ``reqP_valid`` and ``reqP_ready`` are both high. ``reqP_ready`` comes from a register, gated only by the internal reset, so it never depends on ``reqP_valid`` in the same cycle. A port accepts up to one request per cycle. A requester may lower ``reqP_valid`` or change the request's fields in any cycle in which the request is not accepted.
 
 .. list-table::
    :header-rows: 1
@@ -98,19 +98,21 @@ The status is 1 when the page is valid but the access type is not allowed (a wri
 
 On one port, hits are answered in the order in which the requests were accepted. A response to a miss may come before or after any other response of the same port.
 
-Hit latency. A request that hits is answered with ``rspP_valid`` high 6 cycles after the cycle in which it was accepted, when its bank was granted to it at once and its response queue was empty. The specification's limit is 7 cycles. A port that sends one request per cycle to banks that no other port uses gets one response per cycle, so four ports reach four hits per cycle.
+Miss answer time. While every response port takes a response in every cycle and fills are on, a request that misses is answered with ``rspP_valid`` high no later than B cycles after the handshake of the last table read of its walk (the R beat), whatever the other walks do, where B = 6 x (``WALKERS`` + 2 x ``WALKERS``) + 144, 1,152 cycles at 56 walkers, as under Held response port. A request of an unbound VMID, which reads no table, is answered within 2 x B cycles of its acceptance.
+
+Hit latency. A request that hits is answered with ``rspP_valid`` first high 7 cycles after the cycle in which it was accepted, when its bank was granted to it at once and its response queue was empty. This equals the specification's limit. A port that sends one request per cycle to banks that no other port uses gets one response per cycle, so four ports reach four hits per cycle.
 
 Translation entries
 -------------------
 
 Bank b (0 to 7) holds the pages whose VPN bits 2 to 0 equal b, in set VPN bits 10 to 3, in four ways. An entry holds a valid bit, the VMID, the VPN bits 35 to 11, the page size, the PPN and the permissions. Large pages are stored per 4 KB page, so a request hits only an entry of its own VMID and its own exact VPN, and the PPN returned is that of its 4 KB page (the leaf's PPN with the VPN's low bits filled in: bits 8 to 0 for a 2 MB page, bits 17 to 0 for a 1 GB page).
 
-Several ways of one set can hold the same page, because a request that missed while a walk for its page was finishing can start a second walk of that page. A lookup then uses the lowest-numbered matching way, and a sweep removes every match. A fill writes the first way that was invalid when the request looked up its set, or else the bank's round-robin way.
+Several ways of one set can hold the same page, because a request that missed while a walk for its page was finishing can start a second walk of that page. A lookup then uses the lowest-numbered matching way, and a sweep removes every match. A fill writes the first way that was invalid when the walk's first request looked up its set, or else the bank's round-robin way. The round-robin way is 0 after a core reset and advances by one at every lookup in the bank that misses a set whose four ways are valid. Such a miss takes the value before the advance.
 
 Page-table walk
 ---------------
 
-A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker. There are ``WALKERS`` walkers (56, set in the package ``tlb_pkg``), and the pending-request table holds twice as many requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
+A miss is compared with every walk in progress. It joins a walk of the same VMID and VPN that has not ended in a fault and is not stale (see Commands), or else allocates the lowest-numbered free walker that WALKER_LIMIT allows. There are ``WALKERS`` walkers (56, set in the package ``tlb_pkg``), and the pending-request table holds twice as many requests in all. The walk reads the VMID table, looks up the walk cache, and then reads one page-table entry for each level that the walk cache did not supply.
 
 VMID table. Each of the 64 VMIDs has a base (the PPN of its top-level table, 28 bits) and attributes (21 bits), written by REBIND.
 
@@ -169,7 +171,7 @@ Walk cache. Two banks of 4 ways by 128 sets hold pointers to level 1, 2 and 3 ta
 
 A pointer is held in the bank given by the lowest bit of its tag (VPN bit 9, 18 or 27), in the set given by the next seven tag bits with the VMID XORed into set bits 5 to 0. A fill writes a way of its own set only, the way named by a round-robin counter of its bank, so four fills in a row to one bank use four different ways. A pointer is removed only by a sweep whose scope holds it, by a later fill of its own set into its way, or by a core reset. A walk whose level-3 pointer is present therefore reads exactly one entry, and one whose deepest pointer present is for level 2 or level 1 reads two or three. A probe that meets a fill in its bank or a sweep counts as a miss, and no pointer of any VMID is filled from the acceptance of a command until its sweeps have ended, so a walk can read more entries while other walks fill the walk cache or a command runs.
 
-A walk that ends with a valid leaf fills the bank (unless configuration turns fills off, CTRL bit 1) and answers every request joined to it, each with its own permission check. A walk that ends in a fault (status 2 or 3) fills nothing, answers every request joined to it with that status, and takes no new join, so a later miss on the page walks again. A walker is free again when its fill has been written or dropped and every joined request has been answered.
+A walk that ends with a valid leaf fills the bank (unless configuration turns fills off, CTRL bit 1) and answers every request joined to it, each with its own permission check. A walk that ends in a fault (status 2 or 3) fills no bank entry and answers every request joined to it with that status. The valid pointers that it read before the fault are filled into the walk cache as for any walk that is not stale. A miss accepted in or after the cycle of the R beat that ends a walk in a fault never joins that walk and walks the page again. One accepted earlier may join it and then gets the fault. A walker is free again when its fill has been written or dropped and every joined request has been answered.
 
 AXI4 read master
 ----------------
@@ -203,7 +205,7 @@ AXI4 read master
      - From the VMID's attributes.
    * - ``axi_rvalid``, ``axi_rready``
      - 1
-     - Handshake. ``axi_rready`` is low until the core's ports open after a reset, and then high.
+     - Handshake. ``axi_rready`` is low from the first cycle of the internal core reset until the core's ports open after it, and then high.
    * - ``axi_rdata``
      - 128
      - The entry is bits 63 to 0 when address bit 3 is 0, and bits 127 to 64 when it is 1.
@@ -222,7 +224,7 @@ Each walker has at most one read outstanding. Walkers with a read to issue are s
 Commands
 --------
 
-A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high. One command runs at a time, and ``cmd_ready`` stays low from acceptance until the command's acknowledge has been taken. The acknowledge is taken in a cycle where ``cmd_ack_valid`` and ``cmd_ack_ready`` are both high, and carries the command's tag. ``cmd_ack_tag`` holds the tag of the last accepted command and is defined only while ``cmd_ack_valid`` is high.
+A command is accepted in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high. One command runs at a time, and ``cmd_ready`` stays low from acceptance until the command's acknowledge has been taken. The acknowledge is taken in a cycle where ``cmd_ack_valid`` and ``cmd_ack_ready`` are both high, and carries the command's tag. ``cmd_ack_tag`` holds the tag of the last accepted command and is defined only while ``cmd_ack_valid`` is high. A driver may lower ``cmd_valid`` or change the command's fields in any cycle in which the command is not accepted.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +249,7 @@ Scope. INV_ALL covers every entry. INV_VMID and REBIND cover every entry of the 
 
 Order. In the cycle after acceptance, every active walk in the command's VMID (every walk for INV_ALL) becomes stale, and a REBIND writes the VMID table. A stale walk answers the requests already joined to it, takes no new join and fills neither the banks nor the walk cache. Until the sweeps below have ended, every walk allocated in the command's VMID (every walk for INV_ALL) is stale from the start. Every set of the eight banks and of both walk-cache banks is then swept, removing the entries in scope.
 
-``cmd_ack_valid`` rises when all three have happened, in this order: every set has been swept, every stale walk has answered its requests and been freed, and every response that was in the hit pipeline or a response queue at that point has been taken by its requester. Back-pressure on ``cmd_ack_ready`` delays only the acknowledge and the next command.
+``cmd_ack_valid`` rises when all three have happened, in this order: every set has been swept, every stale walk has answered its requests and been freed, and then every hit of a lookup granted up to that point and every response then in a response queue has been taken by its requester. A request still waiting in its request port at that point is looked up after the sweeps and receives the new translation. Back-pressure on ``cmd_ack_ready`` delays only the acknowledge and the next command.
 
 Guarantees, within the command's scope:
 
@@ -285,7 +287,7 @@ The ring is a chain of nodes on ``ring_clk``. Words are 16 bits, qualified by a 
      - address
      - Register address.
 
-Every word is passed from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later. A word that is not the header of a transaction to node 3 with done clear, nor the data word after one, is passed unchanged. For a transaction to node 3 with done clear, the node sets done in the header. A write then updates the register with the data word and passes the data word unchanged. A read replaces the data word with the register's value. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A word arriving in the first 3 ``ring_clk`` cycles after ``ring_rst_n`` falls may be passed or dropped. One arriving later while it is low, or within 4 cycles after it rises, is dropped.
+Every word is passed from ``ring_in`` to ``ring_out`` two ``ring_clk`` cycles later. A word that is not the header of a transaction to node 3 with done clear, nor the data word after one, is passed unchanged. For a transaction to node 3 with done clear, the node sets done in the header. A write then updates the register with the data word and passes the data word unchanged. A read replaces the data word with the register's value. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A word in the cycle in which ``ring_rst_n`` is first low, or in the 2 cycles after, may be passed or dropped, and one arriving later while it is low is dropped. A word in the cycle in which ``ring_rst_n`` is first high, or in the 3 cycles after, is dropped too, and later words are processed. A data word whose header was dropped is taken as a header.
 
 Registers
 ---------
@@ -312,22 +314,22 @@ Registers
      - WALKER_LIMIT
      - read, write
      - ``WALKERS``
-     - Bits 5 to 0: the number of walkers that may be allocated. 0 and values over ``WALKERS`` mean ``WALKERS``. Other bits read 0.
+     - Bits 5 to 0, the walker limit N: only walkers 0 to N-1 are allocated. 0 and values over ``WALKERS`` mean ``WALKERS``. Other bits read 0.
    * - 0x08
      - STATUS
      - read
      - snapshot
-     - Bit 0 core ports open, bit 1 command in progress, bits 13 to 8 walkers allocated. Other bits read 0.
+     - Bit 0 core ports open, bit 1 command in progress (from the command's acceptance until its acknowledge has been taken), bits 13 to 8 walkers allocated. Other bits read 0.
    * - 0x09
      - HITS
      - read
      - snapshot
-     - Hits since the core reset, modulo 65536.
+     - Requests whose lookup hit, permission faults included, since the core reset, modulo 65536.
    * - 0x0A
      - MISSES
      - read
      - snapshot
-     - Misses since the core reset, modulo 65536.
+     - Requests whose lookup missed, since the core reset, modulo 65536.
    * - 0x0B
      - WALKS
      - read
@@ -344,9 +346,9 @@ Registers
      - snapshot
      - Snapshots taken since the core reset, modulo 65536.
 
-Configuration reaches the core by a load: the ring domain copies CTRL and WALKER_LIMIT into holding registers that have no reset, and the core captures them through a request and acknowledge handshake. A load is started after every ring reset, after every write to CTRL or WALKER_LIMIT, and whenever the core asks for one after its own reset. A new value takes effect in the core within 12 ``ring_clk`` cycles of the write's data word leaving the node. A change of WALKER_LIMIT affects only later allocations, and a change of CTRL only later walks.
+Configuration reaches the core by a load: the ring domain copies CTRL and WALKER_LIMIT into holding registers that have no reset, and the core captures them through a request and acknowledge handshake. A load is started after every ring reset, after every write to CTRL or WALKER_LIMIT, and whenever the core asks for one after its own reset. A new value takes effect in the core within 12 ``ring_clk`` cycles of the write's data word leaving the node. A change of WALKER_LIMIT affects only later allocations, so a walk already running on a walker at or above a new limit finishes. A change of CTRL affects only later walks.
 
-Snapshot registers hold the core's status and counters. The core takes a new snapshot whenever the previous one has been captured by the ring domain, so a read never waits for the core and returns values at most 16 ``ring_clk`` cycles old. After a core reset, the snapshot registers keep their last values until the first new snapshot is captured. After a ring reset they read 0 until the first capture after it, which can be older than 16 cycles because the core's request may have waited through the reset. SNAPSHOTS counts the snapshot that carries it, so the first snapshot after a core reset reads 1. WALKER_LIMIT reads back the 6 bits as written, and the limit of 0 or over ``WALKERS`` is applied in the core.
+Snapshot registers hold the core's status and counters. The core takes a new snapshot whenever the previous one has been captured by the ring domain, so a read never waits for the core. It returns values that the core held at most 16 ``ring_clk`` cycles before the read's data word reached the node on ``ring_in``. Every accepted request is counted once, in HITS when its lookup hits and in MISSES otherwise. It is counted 8 ``clk`` cycles after the cycle in which it was accepted when its bank was granted to it at once, and later by the cycles that it waited in its request port. After a core reset, the snapshot registers keep their last values until the first new snapshot is captured. After a ring reset they read 0 until the first capture after it, which can be older than 16 cycles because the core's request may have waited through the reset. SNAPSHOTS counts the snapshot that carries it, so the first snapshot after a core reset reads 1. WALKER_LIMIT reads back the 6 bits as written, 0 and values over ``WALKERS`` included.
 
 Scan
 ----
@@ -366,7 +368,7 @@ Where requests meet
    * - Several requests to one bank in one cycle
      - Each cycle one of them is granted, round robin over the ports. The others wait in their request port.
    * - A miss meets a walk of its page
-     - It joins the walk if the walk is not stale and has not ended in a fault, up to the walker being freed. Otherwise it allocates a walker.
+     - It joins the walk if the walk is not stale and has not ended in a fault, up to the walker being freed. Otherwise it allocates a walker. A miss accepted before the cycle of the R beat that ends the walk in a fault may still join it (see Page-table walk).
    * - A lookup and a fill on one set
      - A lookup granted after the fill's slot sees the filled entry. One granted before misses and joins the walk, or starts a new one if the walker has been freed.
    * - A lookup and a sweep on one set

@@ -100,7 +100,7 @@ Edges are counted from the clock edge at which the request port accepts the requ
      - Response queue output register, driving ``rspP_*``
      - Port strip, at the port's pins
 
-``rspP_valid`` is therefore high in the cycle after edge 6, which is the latency given in Grosseto-TLB interface. The seventh cycle allowed by the specification is not used, and it is the one spare stage if the crossbar travel of edges 1 to 2 or the return of edges 4 to 5 does not close in one cycle (see Sizes and margins).
+``rspP_valid`` is therefore first high in the cycle after edge 6, the seventh cycle after the cycle of acceptance, which is the hit latency given in Grosseto-TLB interface (Response ports).
 
 The crossbar grants a lookup to port p only when the port's response credits allow it (see Walk responses and response credits) and bank b holds a free miss credit, so a granted lookup never stalls in the bank. Each bank grants round robin over the ports whose head request maps to it. A request port offers only its oldest request, so hits on one port leave in acceptance order.
 
@@ -156,7 +156,7 @@ A walk that ends with a valid leaf raises a fill request with the PPN of its own
    * - Register
      - Content
    * - Fill pick
-     - One-hot grant of the lowest walker with a fill request
+     - One-hot grant of the next walker with a fill request in round robin, from the walker picked last
    * - Fill group select
      - The walker's fill fields selected within its group of eight
    * - Fill holding register (``fill_held``)
@@ -177,7 +177,9 @@ A sweep keeps one read a bank in flight. The read is granted, its compare result
 Walk responses and response credits
 -----------------------------------
 
-A walker with requests to answer is served by ``tlb_walk_rsp``, lowest walker first. In a load cycle the PRT registers which of its entries belong to that walker, and the walker's result is selected within its group. The search then stays on the walker and takes one entry a cycle, lowest entry first, until its entries run out. An entry written during the search is seen a cycle late, so the search can end early, and the walker's count keeps it up for another search.
+A walker with requests to answer is served by ``tlb_walk_rsp`` in round robin, starting after the walker searched last, so a walker whose walk has ended is answered however fast the walkers before it finish theirs. In a load cycle the PRT registers which of its entries belong to that walker, and the walker's result is selected within its group. The search then stays on the walker and takes one entry a cycle, lowest entry first, until its entries run out. An entry written during the search is seen a cycle late, so the search can end early, and the walker's count keeps it up for another search.
+
+The miss answer time of Grosseto-TLB interface (Response ports) rests on the round robin. Once a walker's respond flag is up, the search reaches it after visiting each other walker at most once, at 3 cycles a visit without a take and one take a cycle while every port takes responses. Joins to a walker whose walk has ended stop once its fill is written, and the fill pick is round robin too, so every visit ends. The bound B is the one derived for held ports (see ECO on the derivative's database), with its second pass as margin. For the released path it is not derived entry by entry, because a visit also takes the joins that arrive while it runs. It is checked by the sustained miss loads of the miss_stream run (118 cycles at most from the last table read, 583 from acceptance for an unbound VMID). With fills off, joins to one page keep arriving for as long as its walker lives, and a stream of them can hold the search on that walker, so the bound is stated only with fills on.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +196,11 @@ A walker with requests to answer is served by ``tlb_walk_rsp``, lowest walker fi
    * - Hold
      - Port, requester ID, type and the walk result, with the permission check by access type after it
    * - Send
-     - One-hot ``wrsp_want`` by port, with the response fields and the stale bit of the walker
+     - One-hot ``wrsp_want`` by port, with the response fields and the stale bit
    * - Response queue
      - The walk response written into its port's queue
 
-The four ports use one send register. ``wrsp_valid`` is high when ``wrsp_want[p]`` and ``wrsp_space[p]`` are both high, and the queue must then take the response. A walk response to a port that has no space therefore holds back walk responses to every other port until that port takes a response. Commands count the hold and send registers of a stale walker as part of that walker, so the acknowledge waits for them.
+The four ports use one send register. ``wrsp_valid`` is high when ``wrsp_want[p]`` and ``wrsp_space[p]`` are both high, and the queue must then take the response. A walk response to a port that has no space therefore holds back walk responses to every other port until that port takes a response. The hold and send registers carry the stale bit of the walker they were taken from, and a command's mark sets the bit of both whatever their VMID, because they carry none and their walker may already have been freed. So the Free phase waits until both have reached their queues, where the drain counts them.
 
 Each response port keeps two counters and registers three flags from their next values, so the crossbar and the walk response path see the counts of the last edge.
 
@@ -231,14 +233,14 @@ The guarantees are given in Grosseto-TLB interface (Commands). ``tlb_cmd`` meets
      - ``cmd_ready`` falls and stays low until the acknowledge handshake.
      - At once
    * - Mark
-     - Every active walker in scope is marked stale, and so is the fill holding register's stale copy when its fill is in scope. No fill is offered or loaded into the holding register in this cycle. REBIND writes the VMID table. The stale-from-allocation window is open from this cycle, so the merge marks every walker it allocates in scope, and no walk-cache pointer of any VMID is filled.
+     - Every active walker in scope is marked stale, and so is the fill holding register's stale copy when its fill is in scope. The stale bits of the walk response hold and send registers are set, whatever their VMID, including a response taken in this cycle. No fill is offered or loaded into the holding register in this cycle. REBIND writes the VMID table. The stale-from-allocation window is open from this cycle, so the merge marks every walker it allocates in scope, and no walk-cache pointer of any VMID is filled.
      - One cycle
    * - Sweep
      - ``sweep_start`` goes to the banks and the walk cache, which sweep every set through their own slots.
      - ``sweep_done`` from both. The stale-from-allocation window closes.
    * - Free
      - Stale walkers answer their joined requests and are freed.
-     - No stale walker is allocated and no answer of a stale walker waits in the hold or send register
+     - No stale walker is allocated and no stale response waits in the hold or send register
    * - Drain
      - ``drain_start`` goes to ``u_lookup``, which waits five cycles until every lookup granted before it has reached its response queue, then counts the responses queued in each port and waits for them to leave.
      - ``drain_done``
@@ -325,9 +327,9 @@ Walk occupancy. The specification's goal is the miss interval times the number o
 
 The walk's own cycles are 18, which leaves 14 cycles for waiting at the start pipe, the AXI arbiter and the fill slot, and for answering joins one a cycle. The walk response is written into its response queue in the walker's last cycle, and ``rspP_valid`` rises in the next. The miss_stream run measures the product (``walk_occupancy_cycles``, 415.3 with every walker busy).
 
-Hit latency. Six register stages from acceptance to the response port, as in the table under Hit pipeline, against the specification's 7. If the spare stage is used, the response loop grows to 8 cycles, and the response queue must then grow to 9 entries with 8 credits to keep one lookup a cycle.
+Hit latency. The six register stages after the acceptance edge, as in the table under Hit pipeline, put ``rspP_valid`` high in the seventh cycle after acceptance. The hit latency therefore uses all 7 cycles of the specification's limit, and no spare stage is left. The crossbar travel of edges 1 to 2 and the return of edges 4 to 5 must each close in one cycle.
 
-Port timing. The period is 869 ps, and 26 ps of setup uncertainty leave 843 ps. The request and response ports are given 390 ps outside, which leaves about 453 ps inside, and the AXI and command ports 435 ps, which leaves about 408 ps. The budgets count from the mean clock arrival at the block's registers. Every port is therefore registered at the pin, and the remaining time covers clock-to-output or setup, the wire to the pin, the port buffer and the 5 fF load. A ready input (``rspP_ready``, ``axi_arready``, ``cmd_ack_ready``) drives only the enable and pointer of the output register that it belongs to. ``axi_arvalid`` passes one AND gate for the internal reset, which comes from a register. The ring ports have 4.0 ns of a 10 ns period and are registered at the pin as well.
+Port timing. The period is 869 ps, and 26 ps of setup uncertainty leave 843 ps. The request and response ports are given 390 ps outside, which leaves about 453 ps inside, and the AXI and command ports 435 ps, which leaves about 408 ps. The budgets count from the mean clock arrival at the block's registers. Every port is therefore registered at the pin, and the remaining time covers clock-to-output or setup, the wire to the pin, the port buffer and the 5 fF load. A ready input (``rspP_ready``, ``axi_arready``, ``cmd_ack_ready``) drives only the enable and pointer of the output register that it belongs to. ``axi_arvalid``, ``axi_rready``, ``cmd_ready`` and every ``reqP_ready`` pass one AND gate for the internal reset, which comes from a register, so they are low from the first cycle of the reset. The ring ports have 4.0 ns of a 10 ns period and are registered at the pin as well.
 
 Reset lengths. Each minimum is chosen so that every effect of the reset has finished while the input is still low.
 
@@ -480,14 +482,16 @@ The SRAM clock pins are sinks of the same tree and are balanced with the flops. 
 Resets
 ------
 
-What the ports see for each reset alone and for both together is given in Grosseto-TLB interface (Clocks and resets). Inside, each reset passes its ``tlb_reset_sync`` and is then distributed synchronously, with the latency that the interface gives. After a core reset the banks, the walk cache and the VMID table are cleared by an initial sweep of 256 cycles. ``ports_open`` rises only when both halves report the sweep done and the first configuration load has completed, which keeps ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` low until then.
+What the ports see for each reset alone and for both together is given in Grosseto-TLB interface (Clocks and resets). Inside, each reset passes its ``tlb_reset_sync`` and is then distributed synchronously, with the latency that the interface gives. After a core reset the banks, the walk cache and the VMID table are cleared by an initial sweep of 256 cycles. ``ports_open`` rises only when both halves report the sweep done and the first configuration load has completed, which keeps ``cmd_ready``, every ``reqP_ready`` and ``axi_rready`` low until then. Each of the three is also ANDed with the internal reset, because their registers clear only at the end of the reset's first cycle.
 
 After a ring reset the ring side waits until it sees the load handshake idle, then copies the reset values into the holding registers and starts a load. A core reset alone leaves the ring registers as they are, and the core asks for a load after its reset.
+
+The ring domain enters its reset 4 ``ring_clk`` edges (30 to 40 ns) after ``ring_rst_n`` falls, later than a core reset of minimum length ends (about 17 ns), and until then its load request can still be high from before. ``u_core_cfg`` therefore synchronises ``ring_rst_n`` into ``clk`` with a ``tlb_sync`` of its own (``u_ring_rst_sync``) and takes no load while the synchronised value is low. The ring's reset holds its load request low from before that value rises until after the ring has left reset, so the first load that the core takes after both resets comes from a ring out of reset. The ports therefore open after the ring has left reset and a load after it has completed, in every overlap of the two resets, from power-up too. A ring reset alone only delays the next load, as the core keeps its copy.
 
 Clock-domain crossings
 ----------------------
 
-The domains meet only through four-phase request and acknowledge handshakes, with each control bit through a ``tlb_sync`` and the data held stable in registers without reset while the request is up.
+The domains meet through four-phase request and acknowledge handshakes, with each control bit through a ``tlb_sync`` and the data held stable in registers without reset while the request is up, and through ``ring_rst_n`` itself, which reaches ``clk`` through the two flops of ``u_core_cfg.u_ring_rst_sync``.
 
 .. list-table::
    :header-rows: 1
@@ -688,9 +692,9 @@ The compact derivative's ECO database changes the walk response path so that a r
    * - Search mask
      - Each entry's match register is loaded with the mask of the next cycle, ``block_next[p]``, so the priority select and the request select are the released ones.
    * - Passes
-     - Walkers are searched in round robin from the one searched last. A pass starts when the order comes round to the lowest walker, and only entries present at the start of the pass (``current``) are answered in it. A search ends in the first cycle that finds nothing while the hold and send registers are empty.
+     - Walkers are searched in round robin from the one searched last, as in the released path. A pass starts when the order comes round to the lowest walker, and only entries present at the start of the pass (``current``) are answered in it. A search ends in the first cycle that finds nothing while the hold and send registers are empty.
    * - Commands
-     - The mark sets the stale bit of the hold register, the send register and every park, since none of them carries its VMID, so the Free phase waits until they are queued and the drain counts them.
+     - The mark sets the stale bit of every park as it does those of the hold and send registers, since none of them carries its VMID, so the Free phase waits until they are queued and the drain counts them.
 
 The bound B of the interface follows from the passes. A walker's respond flag is seen 4 cycles after its R beat. The walker is visited in the pass that is running or in the next one, and the entry of its request is current by then, because it was in the table when the walk ended. A pass visits each walker once, at 3 cycles a visit without a take, and answers only current entries, at most 2 x ``WALKERS``, at 3 cycles a take at most. Two passes take at most 6 x (``WALKERS`` + 2 x ``WALKERS``) cycles, 1,008 at 56 walkers. The remaining 144 cycles cover the respond flag, the hold and send registers, 8 cycles in a ready port's queue, and parked responses of ports that take responses again, which can move to the send register and back to their park up to 7 times before their port's last slot is kept for them.
 

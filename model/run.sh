@@ -5,7 +5,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-$here/../build/model}
 shift || true
-models=${*:-messages pipeline walk_responses}
+models=${*:-messages pipeline walk_responses walk_responses_released}
 threads=${MODEL_THREADS:-4}
 time_limit=${MODEL_TIME_LIMIT:-300}
 cflags="-std=gnu11 -O2 -mcx16"
@@ -30,6 +30,20 @@ variants_walk_responses=(
   "IN_FLIGHT_MASK|a park never receives a response while full"
   "PARKS_IN_FREE_PHASE|no acknowledge while a stale response is before its queue output"
   "ROUND_ROBIN_WALKERS|with the held port stopped, every walk response of the other ports reaches its queue"
+  "MARK_RESPONSE_REGISTERS|no acknowledge while a stale response is before its queue output"
+  "LAST_SLOT_TO_WALK_RESPONSE|no response queue overflows"
+)
+
+# the released design's walk response path, made from the same source: no parks and no
+# in-flight mask, port 0 never stops for good, and a search ends at its first idle cycle
+derived_walk_responses_released=(
+  "walk_responses"
+  "PARK_REGISTERS : false"
+  "IN_FLIGHT_MASK : false"
+  "HELD_PORT_STOPS : false"
+  "IDLE_CYCLES : 1"
+)
+variants_walk_responses_released=(
   "MARK_RESPONSE_REGISTERS|no acknowledge while a stale response is before its queue output"
   "LAST_SLOT_TO_WALK_RESPONSE|no response queue overflows"
 )
@@ -70,6 +84,20 @@ explored() {
 
 for model in $models; do
   source=$here/$model.m
+  declare -n derived=derived_$model
+  if declare -p derived_$model > /dev/null 2>&1; then
+    source=$build/$model.m
+    cp "$here/${derived[0]}.m" "$source" || exit 1
+    for setting in "${derived[@]:1}"; do
+      name=${setting%% :*}
+      if [ "$(grep -c "^  $name : " "$source")" != 1 ]; then
+        echo "FAIL: $name not found once in ${derived[0]}.m"
+        exit 1
+      fi
+      sed -i "s/^  $name : .*;/  $setting;/" "$source"
+    done
+  fi
+  unset -n derived
   if [ ! -f "$source" ]; then
     echo "FAIL: $source not found"
     exit 1

@@ -11,6 +11,8 @@ const
   HELD_PORT : 0;
   HELD_PORT_LIMIT : 4;
   OTHER_PORT_LIMIT : 1;
+  -- false for the released design, whose held port holds back the others
+  HELD_PORT_STOPS : true;
 
   -- design rules, each false in one failing variant
   PARK_REGISTERS : true;
@@ -385,7 +387,7 @@ ruleset w : walker_t do
 end;
 
 rule "held port stops for good"
-  !st.held_for_good
+  HELD_PORT_STOPS & !st.held_for_good
 ==>
 begin
   st.held_for_good := true;

@@ -411,6 +411,7 @@ module grosseto_tlb
     .clk(clk),
     .rst(core_rst),
     .scan_en(scan_en),
+    .ring_rst_n(ring_rst_n),
     .load_req(load_req),
     .load_ack(load_ack),
     .reload_req(reload_req),

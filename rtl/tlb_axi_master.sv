@@ -195,8 +195,8 @@ module tlb_axi_master
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'd1;
 
-  // read data registered at the pins
-  assign axi_rready = ports_open;
+  // read data registered at the pins, with rready low from the first cycle of reset
+  assign axi_rready = ports_open & !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

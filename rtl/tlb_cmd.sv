@@ -50,6 +50,7 @@ module tlb_cmd
   } cmd_state_t;
 
   cmd_state_t state;
+  logic ready_q;
   logic accept;
   logic bank_swept;
   logic cache_swept;
@@ -57,16 +58,18 @@ module tlb_cmd
 
   assign accept = cmd_valid & cmd_ready;
 
-  // handshake outputs straight from registers
+  // handshake outputs from registers, ready dropping in the first cycle of reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_ready <= 1'b0;
+      ready_q <= 1'b0;
       cmd_ack_valid <= 1'b0;
     end else begin
-      cmd_ready <= ports_open & (((state == CMD_IDLE) & !accept) | ((state == CMD_ACK) & cmd_ack_ready));
+      ready_q <= ports_open & (((state == CMD_IDLE) & !accept) | ((state == CMD_ACK) & cmd_ack_ready));
       cmd_ack_valid <= ((state == CMD_DRAIN) & drain_done) | ((state == CMD_ACK) & !cmd_ack_ready);
     end
   end
+
+  assign cmd_ready = ready_q & !rst;
   assign swept = bank_swept & cache_swept;
 
   // command fields, taken at acceptance

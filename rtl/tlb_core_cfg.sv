@@ -4,6 +4,7 @@ module tlb_core_cfg
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic ring_rst_n,
   input  logic load_req,
   output logic load_ack,
   output logic reload_req,
@@ -36,6 +37,7 @@ module tlb_core_cfg
   // request stays low for 40 cycles (over three ring_clk periods) after the reset
   localparam int HOLD_OFF_CYCLES = 40;
 
+  logic ring_rst_n_sync;
   logic load_req_sync;
   logic load_take;
   logic snapshot_ack_sync;
@@ -58,7 +60,15 @@ module tlb_core_cfg
     .sync_out(load_req_sync)
   );
 
-  assign load_take = load_req_sync & ~load_ack;
+  // No load is taken while ring_rst_n is low. The ring enters its reset up to four ring_clk edges
+  // after ring_rst_n falls, later than a short core reset ends, and its request can be up until then.
+  tlb_sync u_ring_rst_sync (
+    .clk(clk),
+    .async_in(ring_rst_n),
+    .sync_out(ring_rst_n_sync)
+  );
+
+  assign load_take = load_req_sync & ~load_ack & ring_rst_n_sync;
 
   // only the synchronisers run on the free clock. the rest is clocked while a handshake
   // has a step to take, events arrive, or the hold-off counts down.

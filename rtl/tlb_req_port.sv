@@ -80,7 +80,8 @@ module tlb_req_port
     end
   end
 
-  assign req_ready = ready_q;
+  // ready drops in the first cycle of reset, before the register is cleared
+  assign req_ready = ready_q & !rst;
   assign head_valid = head_valid_q;
   assign head_vmid = head_vmid_q;
   assign head_vpn = head_vpn_q;

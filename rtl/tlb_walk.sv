@@ -529,6 +529,7 @@ module tlb_walk
     .found_rid(found_rid),
     .found_type(found_type),
     .take(take),
+    .mark(mark_valid),
     .wrsp_valid(wrsp_valid),
     .wrsp_port(wrsp_port),
     .wrsp_rid(wrsp_rid),
@@ -577,14 +578,30 @@ module tlb_walk
   assign sweep_vmid = scope_vmid;
   assign stale_busy = |(walker_active & walker_stale) | stale_pending;
 
-  // fill pick, then the fill register
+  // fill pick, round robin from the walker picked last, then the fill register
+  // Lowest first could hold a walker's fill back for good while lower walkers keep finishing walks.
+  logic [WALKERS-1:0] fill_after;
+  logic [WALKERS-1:0] fill_after_grant;
+  logic [WALKERS-1:0] fill_first_grant;
+  logic fill_after_found;
+
+  tlb_first_one #(
+    .WIDTH(WALKERS)
+  ) u_fill_after_select (
+    .request(walker_fill_request & fill_after),
+    .grant(fill_after_grant),
+    .found(fill_after_found)
+  );
+
   tlb_first_one #(
     .WIDTH(WALKERS)
   ) u_fill_select (
     .request(walker_fill_request),
-    .grant(fill_grant),
+    .grant(fill_first_grant),
     .found(fill_found)
   );
+
+  assign fill_grant = fill_after_found ? fill_after_grant : fill_first_grant;
 
   localparam int FILL_DATA_W = VMID_W + VPN_W + WAY_W + PPN_W + 4;
 
@@ -611,8 +628,12 @@ module tlb_walk
   always_ff @(posedge clk_rsp) begin
     if (rst) begin
       fill_pick_valid <= 1'b0;
+      fill_after <= '0;
     end else if (fill_pick_load) begin
       fill_pick_valid <= fill_found;
+      if (fill_found) begin
+        fill_after <= ~((fill_grant << 1) - 1'b1);
+      end
     end
   end
 

@@ -19,6 +19,7 @@ module tlb_walk_rsp
   input  logic [RID_W-1:0] found_rid,
   input  logic [TYPE_W-1:0] found_type,
   output logic take,
+  input  logic mark,
 
   output logic wrsp_valid,
   output logic [PORT_W-1:0] wrsp_port,
@@ -35,19 +36,38 @@ module tlb_walk_rsp
   output logic busy
 );
 
-  // walker to answer next
+  // walker to answer next, round robin from the one searched last
+  // Lowest first would never reach a walker above a group that keeps finishing walks.
   logic [WALKERS-1:0] next_walker;
   logic next_found;
   logic [WALKERS-1:0][WALKER_W-1:0] walker_number;
   logic [WALKER_W-1:0] next_index;
+  logic [WALKERS-1:0] walker_after;
+  logic [WALKERS-1:0] after_walker;
+  logic after_found;
+  logic [WALKERS-1:0] first_walker;
+
+  for (genvar i = 0; i < WALKERS; i++) begin : g_after
+    assign walker_after[i] = WALKER_W'(i) > search_walker;
+  end
+
+  tlb_first_one #(
+    .WIDTH(WALKERS)
+  ) u_after_select (
+    .request(walker_respond & walker_after),
+    .grant(after_walker),
+    .found(after_found)
+  );
 
   tlb_first_one #(
     .WIDTH(WALKERS)
   ) u_walker_select (
     .request(walker_respond),
-    .grant(next_walker),
+    .grant(first_walker),
     .found(next_found)
   );
+
+  assign next_walker = after_found ? after_walker : first_walker;
 
   logic answered;
   logic [WALKERS-1:0] search_select;
@@ -93,8 +113,11 @@ module tlb_walk_rsp
     end
   end
 
+  // reset to the last walker, so that the order starts at walker 0
   always_ff @(posedge clk) begin
-    if (!search_load & !search_valid) begin
+    if (rst) begin
+      search_walker <= WALKER_W'(WALKERS - 1);
+    end else if (!search_load & !search_valid) begin
       search_walker <= next_index;
     end
   end
@@ -157,6 +180,9 @@ module tlb_walk_rsp
     end
   end
 
+  // A command's mark makes the hold and send registers stale whatever their VMID, because they
+  // carry none and their walker may be freed before they reach a queue. A take in the mark
+  // cycle copies the walker's stale bit before the mark sets it, so the mark covers it too.
   always_ff @(posedge clk) begin
     if (take) begin
       hold_port <= found_port;
@@ -166,7 +192,9 @@ module tlb_walk_rsp
       hold_size <= search_size;
       hold_perm <= search_perm;
       hold_status <= search_status;
-      hold_stale <= |(walker_stale & search_select);
+      hold_stale <= |(walker_stale & search_select) | mark;
+    end else if (mark) begin
+      hold_stale <= 1'b1;
     end
   end
 
@@ -201,7 +229,9 @@ module tlb_walk_rsp
       wrsp_size <= translated ? hold_size : 2'd0;
       wrsp_perm <= translated ? hold_perm : 2'd0;
       wrsp_status <= checked_status;
-      send_stale <= hold_stale;
+      send_stale <= hold_stale | mark;
+    end else if (mark) begin
+      send_stale <= 1'b1;
     end
   end
 

@@ -106,7 +106,7 @@ reason = "mux-D scan flops are swapped in after the floorplan and 32 chains are 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset input is synchronised by two flops in its own clock domain and then distributed by registers"
+reason = "each reset input is synchronised by two flops in its own clock domain and then distributed by registers, and ring_rst_n also reaches a two-flop synchroniser in the core clock that holds off the configuration load while the ring is in reset"
 
 [[crossing]]
 scheme = "other"

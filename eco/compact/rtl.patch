@@ -64,72 +64,28 @@ diff -ruN a/rtl/tlb_walk.sv b/rtl/tlb_walk.sv
      .busy(prt_busy)
    );
  
-@@ -529,6 +533,9 @@
+@@ -529,6 +533,8 @@
      .found_rid(found_rid),
      .found_type(found_type),
      .take(take),
 +    .block_next(block_next),
 +    .pass_start(pass_start),
-+    .mark(mark_valid),
+     .mark(mark_valid),
      .wrsp_valid(wrsp_valid),
      .wrsp_port(wrsp_port),
-     .wrsp_rid(wrsp_rid),
 diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
 --- a/rtl/tlb_walk_rsp.sv
 +++ b/rtl/tlb_walk_rsp.sv
-@@ -19,6 +19,9 @@
+@@ -19,6 +19,8 @@
    input  logic [RID_W-1:0] found_rid,
    input  logic [TYPE_W-1:0] found_type,
    output logic take,
 +  output logic [PORTS-1:0] block_next,
 +  output logic pass_start,
-+  input  logic mark,
+   input  logic mark,
  
    output logic wrsp_valid,
-   output logic [PORT_W-1:0] wrsp_port,
-@@ -35,20 +38,39 @@
-   output logic busy
- );
- 
--  // walker to answer next
-+  // walker to answer next, round robin from the one searched last
-+  // Lowest first would search a walker left with only a held port's entries again and again.
-   logic [WALKERS-1:0] next_walker;
-   logic next_found;
-   logic [WALKERS-1:0][WALKER_W-1:0] walker_number;
-   logic [WALKER_W-1:0] next_index;
-+  logic [WALKERS-1:0] walker_after;
-+  logic [WALKERS-1:0] after_walker;
-+  logic after_found;
-+  logic [WALKERS-1:0] first_walker;
-+
-+  for (genvar i = 0; i < WALKERS; i++) begin : g_after
-+    assign walker_after[i] = WALKER_W'(i) > search_walker;
-+  end
-+
-+  tlb_first_one #(
-+    .WIDTH(WALKERS)
-+  ) u_after_select (
-+    .request(walker_respond & walker_after),
-+    .grant(after_walker),
-+    .found(after_found)
-+  );
- 
-   tlb_first_one #(
-     .WIDTH(WALKERS)
-   ) u_walker_select (
-     .request(walker_respond),
--    .grant(next_walker),
-+    .grant(first_walker),
-     .found(next_found)
-   );
- 
-+  assign next_walker = after_found ? after_walker : first_walker;
-+
-   logic answered;
-   logic [WALKERS-1:0] search_select;
- 
-@@ -73,11 +95,19 @@
+@@ -93,11 +95,19 @@
    localparam int RESULT_W = PPN_W + 6;
  
    logic search_load;
@@ -149,7 +105,7 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -87,18 +117,26 @@
+@@ -107,21 +117,26 @@
        search_load <= !search_load & !search_valid & next_found;
        if (search_load) begin
          search_valid <= 1'b1;
@@ -160,14 +116,13 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
      end
    end
  
-+  // a pass starts when the order comes round to the lowest walker again; the order itself
-+  // starts from reset, because the next walker depends on the last one
+   // reset to the last walker, so that the order starts at walker 0
++  // a pass starts when the order comes round to the lowest walker again
    always_ff @(posedge clk) begin
--    if (!search_load & !search_valid) begin
-+    if (rst) begin
-+      search_walker <= '0;
+     if (rst) begin
+       search_walker <= WALKER_W'(WALKERS - 1);
 +      wrap <= 1'b1;
-+    end else if (!search_load & !search_valid) begin
+     end else if (!search_load & !search_valid) begin
        search_walker <= next_index;
 +      wrap <= !after_found;
      end
@@ -178,7 +133,7 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
    // walk result selected by group in the load cycle, across the groups at the take
    for (genvar i = 0; i < WALKERS; i++) begin : g_result
      assign walker_result[i] = {walker_ppn[i], walker_size[i], walker_perm[i], walker_status[i]};
-@@ -127,10 +165,10 @@
+@@ -150,10 +165,10 @@
    end
  
    // held request with its walk result
@@ -192,7 +147,7 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
    logic hold_load;
    logic [PORT_W-1:0] hold_port;
    logic [RID_W-1:0] hold_rid;
-@@ -143,12 +181,43 @@
+@@ -166,12 +181,43 @@
    logic [1:0] checked_status;
    logic translated;
  
@@ -238,16 +193,7 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        hold_valid <= 1'b0;
-@@ -167,6 +236,8 @@
-       hold_perm <= search_perm;
-       hold_status <= search_status;
-       hold_stale <= |(walker_stale & search_select);
-+    end else if (mark) begin
-+      hold_stale <= 1'b1;
-     end
-   end
- 
-@@ -184,29 +255,78 @@
+@@ -212,17 +258,54 @@
  
    assign translated = (hold_status == STATUS_OK);
  
@@ -305,11 +251,10 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
        wrsp_port <= hold_port;
        wrsp_rid <= hold_rid;
        wrsp_ppn <= translated ? hold_ppn : '0;
-       wrsp_size <= translated ? hold_size : 2'd0;
+@@ -230,13 +313,25 @@
        wrsp_perm <= translated ? hold_perm : 2'd0;
        wrsp_status <= checked_status;
--      send_stale <= hold_stale;
-+      send_stale <= hold_stale | mark;
+       send_stale <= hold_stale | mark;
 +    end else if (park_found) begin
 +      for (int p = 0; p < PORTS; p++) begin
 +        if (park_pick[p]) begin
@@ -322,6 +267,8 @@ diff -ruN a/rtl/tlb_walk_rsp.sv b/rtl/tlb_walk_rsp.sv
 +          send_stale <= park_stale[p] | mark;
 +        end
 +      end
+     end else if (mark) begin
+       send_stale <= 1'b1;
      end
    end
  

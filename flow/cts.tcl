@@ -24,6 +24,86 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# A small gate whose registers are spread wide is cloned for each group of them, each clone placed
+# among its group, so that its branch starts beside its registers rather than across the core.
+# The clones share the gate's enable and test inputs. Gates of the RTL's own (u_*) are left alone.
+proc location_um {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc register_groups {sinks diameter} {
+  set groups {}
+  foreach sink $sinks {
+    lassign [location_um [$sink getInst]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 + $ny1 - $ny0 <= $diameter} {
+        lset groups $index [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $sink]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $sink]]
+    }
+  }
+  return $groups
+}
+
+set clones 0
+set cloned_gates 0
+if {$gate_clone_span > 0} {
+  foreach gate [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$gate getMaster] getName]] || [string match u_* [$gate getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [location_um [$sink getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $gate_clone_span} continue
+    set groups [register_groups $sinks $gate_clone_diameter]
+    if {[llength $groups] < 2} continue
+    set inputs [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [list [[$iterm getMTerm] getName] [$iterm getNet]] : [continue]}}]
+    foreach group $groups {
+      lassign $group x0 y0 x1 y1 members
+      if {$group eq [lindex $groups 0]} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$clones]
+        foreach input $inputs {
+          [$target findITerm [lindex $input 0]] connect [lindex $input 1]
+        }
+        set net [odb::dbNet_create $block [$output getName]_clone$clones]
+        $net setSigType CLOCK
+        [$target findITerm GCLK] connect $net
+        foreach sink $members {
+          $sink disconnect
+          $sink connect $net
+        }
+        incr clones
+      }
+      $target setLocation [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]
+      $target setPlacementStatus PLACED
+    }
+    incr cloned_gates
+  }
+  detailed_placement
+}
+puts "cts: $cloned_gates clock gates with spread registers cloned into $clones more"
+
 # register tree, buffers only so that every leaf keeps the polarity of its branch
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_cts_config -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40

@@ -47,6 +47,12 @@ set m8_pitch 21.6
 set m9_width 1.6
 set m9_pitch 21.6
 
+# clock tree
+# a small clock gate whose registers lie further apart than this (half perimeter, um) is cloned
+# per group of registers before the tree (0: never)
+set gate_clone_span 0
+set gate_clone_diameter 40.0
+
 # routing
 # leaf balance on the extracted wires before the post-route repair (off unless a configuration asks)
 set post_route_balance 0

@@ -21,15 +21,23 @@ set unit_groups_end_at_placement 1
 # power grid: the same power in a smaller core, and SRAMs no wider than 5.5 um crossed by two straps
 set m5_pitch 2.7
 
-# routing: leaves balanced again on the extracted wires, twice, as on the speed grade
+# clock tree: the crossbar's grant registers of one gate sit by banks up to 180 um apart, so the
+# gate's branch came 60 to 85 ps after the mean; such gates are cloned per group of registers
+set gate_clone_span 80.0
+
+# routing: leaves balanced again on the extracted wires, as on the speed grade, in three rounds,
+# because the second round's own buffers left 77 leaves 6 to 16 ps below the window
 set post_route_balance 1
-set balance_rounds 2
+set balance_rounds 3
 # clock buffers above 50 ps of slew once extracted are resized first (r42)
 set balance_slew_limit 50.0
 # The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about
 # 30 ps after the mean, so the early leaves are held within 50 ps of the latest leaf instead, and a
 # leaf is delayed when it is 6 ps short of that (r42).
 set balance_window 50.0
+# The ECO's own balance round holds the leaves 5 ps closer to its latest leaf, because the change's
+# new leaf buffers add that much at the late end (60.2 ps of skew with 50).
+set eco_balance_window 45.0
 set balance_early_limit 6.0
 
 # spare cells, in groups of one tie cell and the cells below, on a grid over the rows and

@@ -273,6 +273,12 @@ proc leaf_buffers {source} {
         if {![$other isInputSignal] || ![$master isSequential]} continue
         set rank [expr {max($rank, [string match $::clock_gate_pattern [$master getName]] ? 1 : 2)}]
       }
+      # rank 3 for a twin behind a small buffer, such as a balance buffer that delays an early leaf:
+      # a new leaf on its net slowed it by 70 ps and more
+      set feed [$net getFirstOutput]
+      if {$feed ne "NULL" && $feed ne "" && [string match {BUFx[234]_*} [[[$feed getInst] getMaster] getName]]} {
+        set rank 3
+      }
       set registers {}
       foreach sink [$out getITerms] {
         set master [[$sink getInst] getMaster]
@@ -285,6 +291,9 @@ proc leaf_buffers {source} {
         lappend leaves [list $cell [expr {[tcl::mathfunc::max {*}$times] / 2.0 + [tcl::mathfunc::min {*}$times] / 2.0}] $rank]
       }
     }
+  }
+  if {![llength $leaves]} {
+    return {}
   }
   # only the best rank that the gate's tree offers
   set best [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 2}]]
@@ -305,6 +314,23 @@ foreach request $clock_requests {
   lassign $clock kind source
   if {![dict exists $leaves_of $source]} {
     dict set leaves_of $source [leaf_buffers $source]
+  }
+  # a gate that the tree builder left without buffers clocks its few registers straight, and a new
+  # one joins them there
+  if {![llength [dict get $leaves_of $source]] && ![string match port:* $source]} {
+    set root [[[$block findInst $source] findITerm GCLK] getNet]
+    if {[llength [$root getITerms]] > 11} {
+      error "eco: no clock leaf under $source for [$inst getName], and its net has [llength [$root getITerms]] pins"
+    }
+    set pin [$inst findITerm CLK]
+    set old [$pin getNet]
+    if {$old ne "NULL" && $old ne ""} {
+      $pin disconnect
+      lappend old_clocks $old
+    }
+    $pin connect $root
+    puts "eco: [$inst getName] clocked straight by $source, which has no leaf buffers"
+    continue
   }
   # a twin whose input net has many loads, or three new buffers already, is taken only when no
   # other is left
@@ -352,6 +378,44 @@ foreach request $clock_requests {
 }
 
 set cells_clocked [record_cells]
+
+# Where more than three new leaf buffers would share one twin's input net, they hang on a copy of
+# that net's driver instead, fed from the driver's own input and placed among them, so that the base
+# registers under the net keep their load. Eleven new buffers on one net of the miss gate's tree
+# had slowed its registers by 15 ps.
+set feeds [dict create]
+set copies 0
+set new_on [dict create]
+foreach group $groups {
+  dict incr new_on [[[lindex $group 0] findITerm A] getNet]
+}
+proc feed_of {parent} {
+  if {[dict exists $::feeds $parent]} {
+    return [dict get $::feeds $parent]
+  }
+  set driver [$parent getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || [dict get $::new_on $parent] <= 3} {
+    dict set ::feeds $parent $parent
+    return $parent
+  }
+  set original [$driver getInst]
+  set copy [make_cell eco_clkfeed_$::copies [[$original getMaster] getName]]
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $::block eco_clkfeed_net_$::copies]
+  $net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $net
+  lassign [$original getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr ::copies
+  dict set ::feeds $parent $net
+  return $net
+}
+
 set count 0
 foreach group $groups {
   lassign $group leaf members
@@ -361,7 +425,7 @@ foreach group $groups {
   }
   set buffer [make_cell eco_clkbuf_$count $master]
   set net [odb::dbNet_create $block eco_clknet_$count]
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect [feed_of [[$leaf findITerm A] getNet]]
   [$buffer findITerm Y] connect $net
   set x 0
   set y 0
@@ -382,7 +446,21 @@ foreach group $groups {
   $buffer setPlacementStatus PLACED
   incr count
 }
-puts "eco: [llength $clock_requests] registers on $count new leaf buffers"
+# each copy stands among the new leaf buffers that it feeds
+dict for {parent feed} $feeds {
+  if {$feed eq $parent} continue
+  set x 0
+  set y 0
+  set loads [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  foreach load $loads {
+    lassign [$load getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set copy [[$feed getFirstOutput] getInst]
+  $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+}
+puts "eco: [llength $clock_requests] registers on $count new leaf buffers, fed by $copies copies of their twins' drivers"
 place_changed $cells_clocked
 
 # clock buffers and gates left without loads by the moves

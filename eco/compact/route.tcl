@@ -340,6 +340,28 @@ for {set round 1} {$round <= 3} {incr round} {
   report_slack clock_round$round
 }
 
+# Early leaves, the base layout's among them, get delay buffers in front of their drivers as in the
+# base layout's own balance rounds, held within the window below this layout's latest leaf. The base
+# layout's repair after its last round had left some leaves up to 12 ps below its window, and the
+# change's wires had moved some base leaves later, which together took the skew over its limit.
+source [file dirname [info script]]/../../flow/clock_balance.tcl
+set nets_before [record_nets]
+set cells_before [record_cells]
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch false
+}
+balance_clock_leaves $balance_early_limit $balance_buffer_delay $balance_max_buffers 4 $eco_balance_window
+place_changed $cells_before
+hold_base
+puts "eco: [destroy_touched $nets_before] nets to route again for the leaf balance"
+global_route -end_incremental -allow_congestion
+timed "detailed routing" {
+  route_touched balance
+}
+load_extracted $eco_rcx_rules clock
+report_slack balance
+
 # the moved leaves change hold and setup, so repair goes round once more where either misses
 set_case_analysis 0 [get_ports scan_en]
 set setup [worst_slack max]

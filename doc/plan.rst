@@ -663,11 +663,11 @@ The grid is the release's with the speed grade's M5 pitch of 2.7 um. The same po
 Clock tree, spares and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock root and the fence of root gates stand below the ``clk`` pin at north centre as in the release, and the SRAM clock pins hang on the register tree. The leaves are balanced again on the extracted wires, in two rounds, as on the speed grade.
+The clock root and the fence of root gates stand below the ``clk`` pin at north centre as in the release, and the SRAM clock pins hang on the register tree. The leaves are balanced again on the extracted wires, in three rounds, as on the speed grade.
 
 Spare cells make up about 1% of the standard cells, in groups of ten: one tie-low cell and nine spares, two INVx2, one BUFx4, two NAND2x1, two NOR2x1, one AOI22x1 and one DFFHQNx1, all RVT. The groups stand on an 18 um grid over the standard-cell rows, with two more beside each group of eight walkers, four beside the merge and two in each port's strip, where fixes are likeliest. They are placed after scan stitching and before legal placement, so they are on no scan chain. Every spare input is tied low by its group's tie cell, and every output is left open. The spares, their ties and the tie nets are marked do-not-touch so that repair leaves them alone, except the flops, which the tree builder may not meet as do-not-touch cells; a spare flop is on no clock net, so the tree never reaches it. In a metal-only fix a spare flop's clock pin is cut from the tie net and joined to the nearest leaf net of the register tree, and the fix's timing run then checks that leaf's skew and hold.
 
-The clock tree is built as in the release, and the post-route stage balances the leaves on the extracted wires in two rounds. In the narrower channels extraction put more wire on the tree than placement had estimated, so each round first gives a clock buffer whose output slew is over 50 ps the next larger size. The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about 30 ps after the mean, so the leaves are held within 50 ps of the first round's latest leaf rather than within 12 ps of the mean, and a leaf is delayed only when it is 6 ps or more short of that window, because one buffer may add up to 55 ps.
+The clock tree is built as in the release, except that a small synthesized clock gate whose registers lie more than 80 um apart (half perimeter) is first cloned for each group of its registers within 40 um, each clone placed among its group and sharing the gate's enable and test inputs. The crossbar's grant registers of one gate stand beside banks up to 180 um apart, and with a single gate their branch came 60 to 85 ps after the mean, which no balance of the early leaves could make up (86.9 ps of skew with the repaired RTL). 44 gates get 58 clones. The post-route stage then balances the leaves on the extracted wires in three rounds, since the second round's own buffers left 77 leaves 6 to 16 ps below the window. In the narrower channels extraction put more wire on the tree than placement had estimated, so each round first gives a clock buffer whose output slew is over 50 ps the next larger size. The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about 30 ps after the mean, so the leaves are held within 50 ps of the first round's latest leaf rather than within 12 ps of the mean, and a leaf is delayed only when it is 6 ps or more short of that window, because one buffer may add up to 55 ps.
 
 Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42, rebuilt byte for byte with the same figures by the release run r47): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
 
@@ -707,4 +707,4 @@ ECO on the derivative's database
 
 The change is made on the derivative's final database, whose RTL, bench and scripts stay as released. The patched RTL is synthesized with the derivative's settings, and the patch is the logic of that netlist that the routed layout lacks. Registers, ports and macros keep their names through synthesis and layout, gates and nets do not, so both netlists are simulated from the same random values on those names, with each register array drawn at its own density so that wide selects also meet their rare cases (``scripts/eco_cones.py``). A register of the new netlist whose next state or clock enable differs, or that depends on a new register or one of the changed modules where the layout's does not, is changed. Its fan-in cone is copied down to the first nets whose values the layout already has. A new register whose enable has no clock gate in the layout holds its value through a mux instead, so that no new gate adds a branch to a tree with 2.8 ps of skew room. The equivalence checks prove the result.
 
-Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. The response gate got five chains (22 buffers with the root), and the own skew check gives 58.3 ps at SS and 45.7 ps at FF (r51); the latest register is the derivative's own, 1.7 ps later than in the derivative, so the ECO database has 1.7 ps of skew room. The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.
+Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. A leaf buffer behind one of the base layout's small balance buffers is taken as the twin only when its gate offers no other, because a new leaf on such a net slowed it by 70 ps and more. Where more than three new leaf buffers would share one input net, as on the miss gate's tree, whose nets all carry over 20 loads, they hang instead on a copy of that net's driver, fed from the driver's input and placed among them, so that the base registers under the net keep their load (eleven new buffers on one such net had slowed its registers by 15 ps). A gate that the tree builder left without buffers clocks its new registers straight, as it does its own. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. The response gate got five chains (22 buffers with the root), and the own skew check gives 58.3 ps at SS and 45.7 ps at FF (r51); the latest register is the derivative's own, 1.7 ps later than in the derivative, so the ECO database has 1.7 ps of skew room. Last, the routed change gets one leaf balance round of its own, as the base layout's rounds, with the leaves held within 45 ps of its latest leaf rather than 50, because the change's wires move some base leaves later by up to 5 ps and the base layout's repair after its last round had left a few leaves below its window. The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.

@@ -65,6 +65,15 @@ if {$post_route_balance} {
   }
 }
 
+# The port budgets count from the register that the constraints find at the mean clock arrival when
+# they are read. The balance rounds move the mean and can delay that register, so a configuration
+# may read them again before the repair (the derivative's port paths had been timed from a delayed
+# reference, and sign-off found hold at req0_vpn 3.4 ps short at FF).
+if {$post_route_balance && [info exists constraints_after_balance] && $constraints_after_balance} {
+  read_constraints
+  load_extracted
+}
+
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

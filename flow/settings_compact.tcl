@@ -39,6 +39,8 @@ set balance_window 50.0
 # new leaf buffers add that much at the late end (60.2 ps of skew with 50).
 set eco_balance_window 45.0
 set balance_early_limit 6.0
+# the port budgets' reference register is found again after the balance rounds
+set constraints_after_balance 1
 
 # spare cells, in groups of one tie cell and the cells below, on a grid over the rows and
 # beside the walker groups, the merge and the port strips

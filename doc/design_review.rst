@@ -166,19 +166,19 @@ Each row is a case that was worked through the plan as first written and broke i
      - The memory answers every table read 100 cycles after its AR, and all four ports send a miss on a new 4 KB page (one table read a walk) in every cycle in which they are ready. The response search takes the lowest walker with requests to answer and visits about one walker every three cycles, while walkers 0 to 29 finish walks faster than that, so the requests of walkers 30 to 55 stay unanswered and those walkers stay allocated for as long as the load lasts. Misses of unbound VMIDs, and mixed traffic at that latency, starve the same way.
      - serious
      - The search takes the next walker in round robin after the one searched last. The fill pick, which also took the lowest walker, takes the next walker with a fill request after the one picked last, because lowest first can hold a fill back in the same way (Grosseto-TLB plan, Walk responses and response credits, and Fill path and slot arbitration).
-     - miss_stream run, sustained miss load with a 100-cycle memory, mapped and unbound VMIDs: every answer within 1,152 cycles of its last table read (2,304 of its acceptance when unbound). With the change the longest answers take 118 and 583 cycles, against 6,218 and 6,416 before.
+     - miss_stream run (passes at commit 9e4eb54), sustained miss load with a 100-cycle memory, mapped and unbound VMIDs: every answer within 1,152 cycles of its last table read (2,304 of its acceptance when unbound). With the change the longest answers take 118 and 583 cycles, against 6,218 and 6,416 before.
    * - R32
      - A port takes no response. Seven hits hold its seven credits, a walk response takes the eighth slot, and two more wait in the send and hold registers with their walkers freed. A command in their scope is accepted after their leaves have changed. The two registers had their stale bits only from their walkers, so the Free phase did not wait for them and the drain counted only the queued responses. The acknowledge rose before the two responses were taken, and they then gave the old translations.
      - serious
      - The mark sets the stale bit of a valid hold and send register whatever its VMID, including a response taken in the mark cycle, so the Free phase waits until both are queued and the drain counts them (Grosseto-TLB plan, Command ordering).
-     - commands run, queued walk case with INV_ALL, INV_VMID, INV_VA and REBIND (fails before the change). Protocol model, released configuration of the walk response model: the design passes and the ``MARK_RESPONSE_REGISTERS`` variant fails.
+     - commands run (passes at commit 9e4eb54), queued walk case with INV_ALL, INV_VMID, INV_VA and REBIND (fails before the change). Protocol model, released configuration of the walk response model: the design passes and the ``MARK_RESPONSE_REGISTERS`` variant fails.
    * - R33
      - ``rst_n`` and ``ring_rst_n`` fall in the same cycle, ``rst_n`` is released after 16 cycles and ``ring_rst_n`` after 100 ring cycles. The ring domain enters its reset 30 to 40 ns after ``ring_rst_n`` falls, after a core reset of minimum length has ended, and the core takes the load request still up from before. Its ports open about 800 cycles before ``ring_rst_n`` rises, with the configuration from before the ring reset, or from the holding registers without reset after power-up.
      - serious
      - ``ring_rst_n`` is synchronised into ``clk`` by two flops in ``u_core_cfg``, and no load is taken while it is low, so the ports open only after the ring has left reset and a load after it has completed (Grosseto-TLB plan, Resets).
-     - resets_ring run (both resets in one cycle) and resets_core run (both resets from power-up, from a random start state): the ports open after the ring logic has left its reset (fail before the change).
+     - resets_ring run (both resets in one cycle) and resets_core run (both resets from power-up, from a random start state), both passing at commit 9e4eb54: the ports open after the ring logic has left its reset (fail before the change).
    * - R34
      - With the ports open, ``rst_n`` falls in cycle f. In cycle f+4, the first cycle of the internal reset, every ``reqP_ready``, ``cmd_ready`` and ``axi_rready`` is still high, so a request, a command or an R beat can be accepted while the logic behind it is in reset.
      - minor
      - Each passes one AND gate with the internal reset after its register, as ``axi_arvalid`` does (Grosseto-TLB plan, Port timing).
-     - resets_core, ring and wake runs: every ready is checked low from the first cycle of the internal reset (fail before the change).
+     - resets_core, ring and wake runs (pass at commit 9e4eb54): every ready is checked low from the first cycle of the internal reset (fail before the change).

@@ -27,7 +27,7 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Both are active low and synchronous to their own clock. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. These minimum lengths, what each does alone and together, and when the ports open again are given in Grosseto-TLB interface (Clocks and resets).
 
-The memory hub must be reset by the same ``rst_n`` as the block, and its own reset latency must fit the one counted in the minimum length of ``rst_n``, so that no read issued before a core reset is answered after it. The ports stay closed after a core reset until the first configuration load has completed, so ``ring_rst_n`` must also be released for the core to open.
+The memory hub must be reset by the same ``rst_n`` as the block, and its own reset latency must fit the one counted in the minimum length of ``rst_n``, so that no read issued before a core reset is answered after it. The ports stay closed after a core reset until the first configuration load has completed, and the core takes no load while ``ring_rst_n`` is low, so ``ring_rst_n`` must also be released for the core to open. ``ring_rst_n`` reaches a two-flop synchroniser in the ``clk`` domain as well as the ring domain's own, so it needs no timing relation to ``clk``.
 
 Port timing
 -----------
@@ -415,7 +415,7 @@ Seventy-five groups stand on an 18 um grid over the standard-cell rows, two besi
 The compact derivative's ECO database
 -------------------------------------
 
-The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with 108 new leaf buffers and, from the response gate, five branches of 22 buffers that reach the new registers beyond that gate's tree; core clock skew is 58.3 ps at SS and 45.7 ps at FF (r51). The views were built and pass the views check (SS model minimum period 854.7 ps), the timing simulation of the routed netlist passes all 26 runs at SS and FF (r51), and the database is not released (README, Status).
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 57.2 ps at SS and 53.3 ps at FF on the database with the repaired RTL. The views were built and pass the views check (SS model minimum period 863.6 ps against 869 ps), and the database is not released (README, Status).
 
 The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
 
@@ -431,4 +431,4 @@ The top and the L1 TLB crossbar must keep to these rules of the interface, which
    * - The release of a held response port never waits for a command's acknowledge.
      - While a port is held with a full queue, every command waits for it, whatever the command's scope.
 
-Every miss of a port that stays ready is answered within 1,152 cycles of its walk's last table read while another port is held, and hits keep their latency. The spare cells of the derivative are all still unused and in place: the change needed 305 new registers against 101 spare flops (``make ce-spare-estimate``), so it was made with new cells in free sites, and ``doc/compact_spare_cells.txt`` lists the spares of the ECO database as well. The scan chains take the 305 new registers next to their nearest scan registers, 21,179 registers in 32 chains, and the chain list is written with the database (``reports/scan_chains.txt``).
+Every miss of a port that stays ready is answered within 1,152 cycles of its walk's last table read while another port is held, and hits keep their latency. The spare cells of the derivative are all still unused and in place: the change needed 305 new registers against 101 spare flops (``make ce-spare-estimate``), so it was made with new cells in free sites, and ``doc/compact_spare_cells.txt`` lists the spares of the ECO database as well. The scan chains take the new registers next to their nearest scan registers, 21,233 registers in 32 chains, and the chain list is written with the database (``reports/scan_chains.txt``).

@@ -581,7 +581,7 @@ The clock tree is the release's, balanced on placement estimates. At the higher 
 
 Power grows with the clock. The sign-off power of the speed grade is 206 mW against the release's 191 mW, and its IR analysis adds the specification's macro figures on top of the SRAM views' own power, as for the release. With the release's grid the VDD drop was 3.01%, all of it at the VMID table's two small SRAMs: the 64x21 macro is 5.5 um wide and took its current through the one VDD strap on M5 that crossed it. The speed grade's M5 straps stand at 2.7 um, half the release's pitch, and the drop is 1.70%. The M8 and M9 straps, which are the supply pins, are the release's.
 
-Margins of the speed grade, as sign-off and the own checks measure them on its final database (runs r33 and r34, equal to the release run's): setup +41.6 ps at SS (5.2% of the period) beyond the 26 ps uncertainty and the 5% derates, and hold +9.2 ps at FF beyond the 8 ps uncertainty. The release kept about 30 ps of setup for the kit update; the speed grade is already built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the SRAM views, which are typical only and timed with a 10% derate. Clock skew is 54.5 ps at SS against 60 ps, which leaves 5.5 ps and is the smallest margin: a change to the tree or to the leaves' loads needs the skew check before anything else. IR drop is 1.70% against 3%, the SLVT share 18.4% against 28%, idle power 4.2% against 15%, and utilization 62.7% after placement. Inside the top, the speed grade's timing models give ``clk`` a minimum period below 800 ps at every corner (Grosseto-TLB integration, The 1.25 GHz speed grade).
+Margins of the speed grade, as sign-off and the own checks measure them on its final database with the repaired RTL (run r55): setup +40.0 ps at SS (5.0% of the period) beyond the 26 ps uncertainty and the 5% derates, and hold +9.4 ps at FF beyond the 8 ps uncertainty, which is the smallest margin. The release kept about 30 ps of setup for the kit update; the speed grade is already built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the SRAM views, which are typical only and timed with a 10% derate. Clock skew is 49.4 ps at SS against 60 ps, which leaves 10.6 ps: a change to the tree or to the leaves' loads needs the skew check before anything else. IR drop is 1.70% against 3%, the SLVT share 21.1% against 28%, idle power 4.1% against 15%, and utilization 63.0% after placement. Inside the top, the speed grade's timing models give ``clk`` a minimum period below 800 ps at every corner (770.1 ps at SS; Grosseto-TLB integration, The 1.25 GHz speed grade).
 
 Compact derivative
 ------------------
@@ -669,7 +669,7 @@ Spare cells make up about 1% of the standard cells, in groups of ten: one tie-lo
 
 The clock tree is built as in the release, except that a small synthesized clock gate whose registers lie more than 80 um apart (half perimeter) is first cloned for each group of its registers within 40 um, each clone placed among its group and sharing the gate's enable and test inputs. The crossbar's grant registers of one gate stand beside banks up to 180 um apart, and with a single gate their branch came 60 to 85 ps after the mean, which no balance of the early leaves could make up (86.9 ps of skew with the repaired RTL). 44 gates get 58 clones. The post-route stage then balances the leaves on the extracted wires in three rounds, since the second round's own buffers left 77 leaves 6 to 16 ps below the window. In the narrower channels extraction put more wire on the tree than placement had estimated, so each round first gives a clock buffer whose output slew is over 50 ps the next larger size. The walk cache's branch reaches the foot of the spine 140 um from the root gates and comes about 30 ps after the mean, so the leaves are held within 50 ps of the first round's latest leaf rather than within 12 ps of the mean, and a leaf is delayed only when it is 6 ps or more short of that window, because one buffer may add up to 55 ps.
 
-Margins of the derivative, as sign-off and the own checks measure them on its final database (run r42, rebuilt byte for byte with the same figures by the release run r47): setup +39.3 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +9.5 ps at FF beyond the 8 ps uncertainty, and port skew 24.9 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 57.2 ps at SS against 60 ps and is the smallest margin, 2.8 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. IR drop is 1.85% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.80%, with the M5 straps at half the release's pitch. The SLVT share is 12.5%, idle power 3.8% and utilization 74.2% after routing. The spare cells are 1.04% of 97,311 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
+Margins of the derivative, as sign-off and the own checks measure them on its final database with the repaired RTL (run r58): setup +37.0 ps at SS beyond the 26 ps uncertainty and the 5% derates, hold +8.8 ps at FF beyond the 8 ps uncertainty, and port skew 38.3 ps against 43.5 ps. The derivative is built and extracted on the updated kit, so its setup room stands against what sign-off estimates, above all the typical-only SRAM views. Clock skew is 56.9 ps at SS against 60 ps and is the smallest margin, 3.1 ps: a change to the tree, to the leaves' loads or to the floorplan near the walk cache needs the skew check before anything else. Port skew has 5.2 ps of room, because the balance rounds delay some port registers' leaves. IR drop is 1.84% VDD and 1.72% VSS against 3%, at the VMID table's 64x21 macro as on the speed grade, against the release's 2.78%, with the M5 straps at half the release's pitch. The SLVT share is 9.9%, idle power 3.8% and utilization 73.1% after placement. The 909 spare cells are 0.96% of 105,096 standard cells. The command group's square holds only the command engine's flops (40 um2) and stayed empty otherwise through global placement, so about 500 um2 of rows there carry no logic.
 
 
 Held response ports (compact derivative's ECO database)
@@ -707,4 +707,4 @@ ECO on the derivative's database
 
 The change is made on the derivative's final database, whose RTL, bench and scripts stay as released. The patched RTL is synthesized with the derivative's settings, and the patch is the logic of that netlist that the routed layout lacks. Registers, ports and macros keep their names through synthesis and layout, gates and nets do not, so both netlists are simulated from the same random values on those names, with each register array drawn at its own density so that wide selects also meet their rare cases (``scripts/eco_cones.py``). A register of the new netlist whose next state or clock enable differs, or that depends on a new register or one of the changed modules where the layout's does not, is changed. Its fan-in cone is copied down to the first nets whose values the layout already has. A new register whose enable has no clock gate in the layout holds its value through a mux instead, so that no new gate adds a branch to a tree with 2.8 ps of skew room. The equivalence checks prove the result.
 
-Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. A leaf buffer behind one of the base layout's small balance buffers is taken as the twin only when its gate offers no other, because a new leaf on such a net slowed it by 70 ps and more. Where more than three new leaf buffers would share one input net, as on the miss gate's tree, whose nets all carry over 20 loads, they hang instead on a copy of that net's driver, fed from the driver's input and placed among them, so that the base registers under the net keep their load (eleven new buffers on one such net had slowed its registers by 15 ps). A gate that the tree builder left without buffers clocks its new registers straight, as it does its own. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. The response gate got five chains (22 buffers with the root), and the own skew check gives 58.3 ps at SS and 45.7 ps at FF (r51); the latest register is the derivative's own, 1.7 ps later than in the derivative, so the ECO database has 1.7 ps of skew room. Last, the routed change gets one leaf balance round of its own, as the base layout's rounds, with the leaves held within 45 ps of its latest leaf rather than 50, because the change's wires move some base leaves later by up to 5 ps and the base layout's repair after its last round had left a few leaves below its window. The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.
+Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. A leaf buffer behind one of the base layout's small balance buffers is taken as the twin only when its gate offers no other, because a new leaf on such a net slowed it by 70 ps and more. Where more than three new leaf buffers would share one input net, as on the miss gate's tree, whose nets all carry over 20 loads, they hang instead on a copy of that net's driver, fed from the driver's input and placed among them, so that the base registers under the net keep their load (eleven new buffers on one such net had slowed its registers by 15 ps). A gate that the tree builder left without buffers clocks its new registers straight, as it does its own. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. With the repaired RTL the response gate gets five chains, and 355 registers hang on 69 new leaf buffers, fed by four copies of twins' drivers where needed. Last, the routed change gets one leaf balance round of its own, as the base layout's rounds, with the leaves held within 45 ps of its latest leaf rather than 50, because the change's wires move some base leaves later by up to 5 ps and the base layout's repair after its last round had left a few leaves below its window. The own skew check then gives 57.2 ps at SS and 53.3 ps at FF, so the ECO database has 2.8 ps of skew room (``runs/r53_repair_layouts.rst``). The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.

@@ -56,6 +56,15 @@ Release 1.2 leaves these items to the top:
 
 ``signoff/pending`` is empty.
 
+Faults found after release 1.2, in every one of its databases (Grosseto-TLB design review, R31 to R34):
+
+- Under a sustained miss load with a 100-cycle memory, the walk responses of walkers 30 to 55 were not given while the load lasted, because the response search took the lowest walker first.
+- A walk response waiting for a full response queue, whose walker had been freed, could be given after a command's acknowledge with the translation from before the command.
+- With ``rst_n`` and ``ring_rst_n`` asserted together, the ports could open before the ring left its reset, with the configuration from before it.
+- ``reqP_ready``, ``cmd_ready`` and ``axi_rready`` were still high in the first cycle of the internal core reset.
+
+The repaired RTL is 9e4eb54. Release 1.3, which is to hold all five configurations with that RTL, has not been made.
+
 Release 1.1
 -----------
 

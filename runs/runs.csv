@@ -47,3 +47,9 @@ r49,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: first whole 
 r50,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: rebuilt database and whole sign-off run (SIGNOFF PASS; own skew 119.6 ps),77552,102930,14907,284.69 x 189.81,not run,14.0,27.9,0.0,9.0,0,0,r48_compact_eco.rst
 r51,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: clock branches for far late leaves and whole sign-off run (SIGNOFF PASS; own skew 58.3 ps),77552,103055,14916,284.69 x 189.81,not run,14.0,27.6,0.0,9.0,0,0,r48_compact_eco.rst
 r52,2689199 with eco/compact/rtl.patch,56,compact derivative's ECO: database rebuilt byte for byte and a whole sign-off run under the release bars (SIGNOFF PASS; record 56 of 56),77552,103055,14916,284.69 x 189.81,not run,14.0,27.6,0.0,9.0,0,0,r48_compact_eco.rst
+r53,9e4eb54,56,frozen block with the repaired RTL: whole sign-off run (failed power and ir: its simulator build was ended by a stray kill),74951,97042,14068,306.99 x 204.66,0.621,13.0,35.5,0.0,8.5,0,0,r53_repair_layouts.rst
+r54,9e4eb54 on the kit update,56,ECO database: the kit update's ECO on r53's frozen database and whole sign-off run (SIGNOFF PASS),74951,100341,14568,306.99 x 204.66,not run,13.1,33.3,0.0,8.3,0,0,r53_repair_layouts.rst
+r55,9e4eb54 on the kit update at 800 ps,56,speed grade with the repaired RTL: whole sign-off run (SIGNOFF PASS),73406,103644,14794,306.99 x 204.66,0.630,21.1,40.0,0.0,9.4,0,0,r53_repair_layouts.rst
+r56,195e056 on the kit update in the compact outline,56,compact derivative with the repaired RTL: whole sign-off run stopped (hold at req0_vpn -3.4 ps at FF),75747,not run,not run,284.69 x 189.81,0.731,not run,not run,not run,-3.4,0,not run,r53_repair_layouts.rst
+r57,9e4eb54,56,frozen block: r53 repeated (SIGNOFF PASS),74951,97042,14068,306.99 x 204.66,0.621,13.0,35.5,0.0,8.5,0,0,r53_repair_layouts.rst
+r58,e83b99b on the kit update in the compact outline,56,compact derivative: constraints read again after the balance rounds and whole sign-off run (SIGNOFF PASS; own skew 56.9 ps),75747,105096,14813,284.69 x 189.81,0.731,9.9,37.0,0.0,8.8,0,0,r53_repair_layouts.rst

@@ -37,8 +37,8 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "remap*", "load_slew*", "clkbuf_*__0*_", "clockgate*", "u_walk.u_walk_rsp.wrsp_want*"]
-reason = "the GPU top keeps the derivative's ports, pin shapes, pin order and outline; the change adds its cells in free sites near their logic and moves no cell of the derivative, and the only cells it removes are synthesized gates (_N_), the derivative's repair buffers and remapped gates (rebuffer*, remap*, load_slew*) and the fine clock gates and clock buffers below synthesized gate outputs (clkbuf_*__0*_) that the change leaves without loads; the send register's four want bits keep their places under the name that synthesis gives them now that they load in every cycle"
+except = ["_*_", "rebuffer*", "remap*", "load_slew*", "hold*", "clkbuf_skew*", "clkbuf_balance*", "clockgate*", "u_walk.u_walk_rsp.wrsp_want*"]
+reason = "the GPU top keeps the derivative's ports, pin shapes, pin order and outline; the change adds its cells in free sites near their logic and moves no cell of the derivative, and the only cells it removes are synthesized gates (_N_), the derivative's repair and hold buffers and remapped gates (rebuffer*, remap*, load_slew*, hold*) that the change leaves without loads, and the fine clock gates (clockgate*) and the balance buffers of clock leaves (clkbuf_skew*, clkbuf_balance*) whose registers all moved to new leaf buffers; the send register's four want bits keep their places under the name that synthesis gives them now that they load in every cycle"
 
 [[mode]]
 name = "func"

@@ -415,7 +415,7 @@ Seventy-five groups stand on an 18 um grid over the standard-cell rows, two besi
 The compact derivative's ECO database
 -------------------------------------
 
-The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 57.2 ps at SS and 53.3 ps at FF on the database with the repaired RTL. The views were built and pass the views check (SS model minimum period 863.6 ps against 869 ps), and the database is not released (README, Status).
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 57.2 ps at SS and 53.3 ps at FF on the database with the repaired RTL. The views were built and pass the views check (SS model minimum period 863.6 ps against 869 ps), but that database failed sign-off's equivalence checks on two registers clocked from the wrong enable (r60), so it must not be used, and no ECO database of the derivative is released (README, Status).
 
 The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
 

@@ -292,8 +292,11 @@ proc leaf_buffers {source} {
       }
     }
   }
+  # A gate whose registers the tree builder hung on it straight has no leaf buffer. Hanging the
+  # generator's new registers on such a gate by its name clocked two walk engine registers from
+  # the wrong enable (r60), so it stops the patch instead.
   if {![llength $leaves]} {
-    return {}
+    error "eco: $source has no leaf buffer in the layout"
   }
   # only the best rank that the gate's tree offers
   set best [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 2}]]
@@ -314,23 +317,6 @@ foreach request $clock_requests {
   lassign $clock kind source
   if {![dict exists $leaves_of $source]} {
     dict set leaves_of $source [leaf_buffers $source]
-  }
-  # a gate that the tree builder left without buffers clocks its few registers straight, and a new
-  # one joins them there
-  if {![llength [dict get $leaves_of $source]] && ![string match port:* $source]} {
-    set root [[[$block findInst $source] findITerm GCLK] getNet]
-    if {[llength [$root getITerms]] > 11} {
-      error "eco: no clock leaf under $source for [$inst getName], and its net has [llength [$root getITerms]] pins"
-    }
-    set pin [$inst findITerm CLK]
-    set old [$pin getNet]
-    if {$old ne "NULL" && $old ne ""} {
-      $pin disconnect
-      lappend old_clocks $old
-    }
-    $pin connect $root
-    puts "eco: [$inst getName] clocked straight by $source, which has no leaf buffers"
-    continue
   }
   # a twin whose input net has many loads, or three new buffers already, is taken only when no
   # other is left

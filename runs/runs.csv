@@ -53,3 +53,5 @@ r55,9e4eb54 on the kit update at 800 ps,56,speed grade with the repaired RTL: wh
 r56,195e056 on the kit update in the compact outline,56,compact derivative with the repaired RTL: whole sign-off run stopped (hold at req0_vpn -3.4 ps at FF),75747,not run,not run,284.69 x 189.81,0.731,not run,not run,not run,-3.4,0,not run,r53_repair_layouts.rst
 r57,9e4eb54,56,frozen block: r53 repeated (SIGNOFF PASS),74951,97042,14068,306.99 x 204.66,0.621,13.0,35.5,0.0,8.5,0,0,r53_repair_layouts.rst
 r58,e83b99b on the kit update in the compact outline,56,compact derivative: constraints read again after the balance rounds and whole sign-off run (SIGNOFF PASS; own skew 56.9 ps),75747,105096,14813,284.69 x 189.81,0.731,9.9,37.0,0.0,8.8,0,0,r53_repair_layouts.rst
+r59,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO on r58's database: whole sign-off run stopped (frozen: its exception list),77542,110859,15347,284.69 x 189.81,not run,10.8,not run,not run,not run,0,not run,r53_repair_layouts.rst
+r60,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO: whole sign-off run (SIGNOFF FAIL: equiv and rtl on two registers clocked from the wrong gate),77542,110859,15347,284.69 x 189.81,not run,10.8,35.1,0.0,3.3,0,0,r53_repair_layouts.rst

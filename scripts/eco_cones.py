@@ -386,13 +386,18 @@ def main():
         if CLOCK_GATE.match(master) and inst.startswith("clockgate"):
             layout_gates[parent(layout, inst)].append(inst)
 
-    def layout_gate_for(gate):
-        """a layout gate with the new gate's enable and parent, if there is one"""
+    def layout_gates_for(gate):
+        """the layout gates with the new gate's enable and parent: synthesis splits a wide enable
+        over several gates and the tree step clones them, so the patch picks the nearest leaf"""
         enable = new.cells[gate][1]["ENA"]
+        found = []
         for candidate in layout_gates.get(parent(new, gate), ()):
-            if same_function(enable, layout.cells[candidate][1]["ENA"]):
-                return candidate
-        return None
+            # same_function takes any two nets outside the change as equal, which serves to compare a
+            # register with its namesake but not to choose a gate among many: the values must agree too
+            candidate_enable = layout.cells[candidate][1]["ENA"]
+            if new.value(enable) == layout.value(candidate_enable) and same_function(enable, candidate_enable):
+                found.append(candidate)
+        return found
 
     changed = []
     enables = []
@@ -484,9 +489,9 @@ def main():
         source = new.clock_source(net)
         if source.startswith("port:") or not source.startswith("clockgate"):
             return f"tree {{{source}}}", None
-        existing = layout_gate_for(source)
-        if existing is not None:
-            return f"tree {{{existing}}}", None
+        existing = layout_gates_for(source)
+        if existing:
+            return f"tree {{{' '.join(sorted(existing))}}}", None
         # no new gate: the register holds its value through a mux under the gate's parent, so no
         # new branch joins a tree whose skew room is small
         master, connections = new.cells[source]

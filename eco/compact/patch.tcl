@@ -292,15 +292,7 @@ proc leaf_buffers {source} {
       }
     }
   }
-  # A gate whose registers the tree builder hung on it straight has no leaf buffer. Hanging the
-  # generator's new registers on such a gate by its name clocked two walk engine registers from
-  # the wrong enable (r60), so it stops the patch instead.
-  if {![llength $leaves]} {
-    error "eco: $source has no leaf buffer in the layout"
-  }
-  # only the best rank that the gate's tree offers
-  set best [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 2}]]
-  return [lmap leaf $leaves {expr {[lindex $leaf 2] == $best ? $leaf : [continue]}}]
+  return $leaves
 }
 
 proc distance {a b} {
@@ -314,15 +306,52 @@ set added_on [dict create]
 set groups {}
 foreach request $clock_requests {
   lassign $request inst clock
-  lassign $clock kind source
-  if {![dict exists $leaves_of $source]} {
-    dict set leaves_of $source [leaf_buffers $source]
+  # the generator names every layout gate with the register's enable: synthesis splits a wide
+  # enable over several gates and the tree step clones them by place, so the leaves of all count
+  lassign $clock kind sources
+  set leaves {}
+  foreach source $sources {
+    if {![dict exists $leaves_of $source]} {
+      dict set leaves_of $source [leaf_buffers $source]
+    }
+    lappend leaves {*}[dict get $leaves_of $source]
   }
+  # A gate that the tree builder left without buffers clocks its few registers straight, and a new
+  # register joins the nearest such gate of its enable there. (Hanging one on a gate by its name
+  # alone, before the generator compared the enables' values, clocked two walk engine registers
+  # from another enable.)
+  if {![llength $leaves]} {
+    set straight {}
+    foreach source $sources {
+      if {[string match port:* $source]} continue
+      set gate [$block findInst $source]
+      set root [[$gate findITerm GCLK] getNet]
+      if {[llength [$root getITerms]] <= 11} {
+        lappend straight [list [distance $gate $inst] $source $root]
+      }
+    }
+    if {![llength $straight]} {
+      error "eco: no clock leaf under [join $sources {, }] for [$inst getName], and no gate of them with 10 loads or fewer"
+    }
+    lassign [lindex [lsort -real -index 0 $straight] 0] span source root
+    set pin [$inst findITerm CLK]
+    set old [$pin getNet]
+    if {$old ne "NULL" && $old ne ""} {
+      $pin disconnect
+      lappend old_clocks $old
+    }
+    $pin connect $root
+    puts "eco: [$inst getName] clocked straight by $source, [format %.1f $span] um away, which has no leaf buffers"
+    continue
+  }
+  # only the best rank that the gates' trees offer
+  set best [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 2}]]
+  set leaves [lmap leaf $leaves {expr {[lindex $leaf 2] == $best ? $leaf : [continue]}}]
   # a twin whose input net has many loads, or three new buffers already, is taken only when no
   # other is left
   set near {}
   set crowded {}
-  foreach leaf [dict get $leaves_of $source] {
+  foreach leaf $leaves {
     set parent [[[lindex $leaf 0] findITerm A] getNet]
     set entry [list [distance [lindex $leaf 0] $inst] {*}$leaf]
     if {[llength [$parent getITerms]] > 20 || ([dict exists $added_on $parent] && [dict get $added_on $parent] >= 3)} {

@@ -25,9 +25,17 @@ BENCH = """\
     return pattern[(shift + chain * OFFSET) % SEQUENCE_LENGTH];
   endfunction
 
-  // both clocks at 100 MHz, in phase
+  // Both clocks at 100 MHz. The two clocks are asynchronous and each chain shifts on its own, so
+  // the ring clock rises a quarter period after the core clock, as a tester staggers the shift
+  // clocks of two domains: ring-domain flops that change in a shift then never reach a core flop's
+  // unselected data pin within its setup or hold window (in phase, the ring domain's earlier tree
+  // made its data change up to 40 ps before the core edge). Every shift edge of either clock
+  // comes before the falling core edge at which the chains are compared.
   always #5 clk = ~clk;
-  always #5 ring_clk = ~ring_clk;
+  initial begin
+    #2.5;
+    forever #5 ring_clk = ~ring_clk;
+  end
 
   initial begin
     #(20 * CYCLES * 1ns);

@@ -20,7 +20,7 @@ CE_MEASURE = $(MAKE) --no-print-directory -o $(CE_DIR)/final.odb FLOW_DIR=$(CE_D
   FLOW_SETTINGS=flow/settings_compact.tcl \
   TB_RTL_LIST=$(CE_RTL_LIST) TB_SRC=$(CE_SRC)/tb TB_RUNS='$(CE_RUNS)' BAN_LIST=$(KIT_DIR)/banned_cells.txt
 
-.PHONY: ce-views ce-gls ce-ci-function ce-spare-estimate ce-src ce-synth ce-patch ce-route ce-finish ce-bench ce-bench-four-state ce-equivalence ce-skew-placed \
+.PHONY: ce-views ce-gls ce-ci-function ce-spare-estimate ce-src ce-synth ce-patch ce-route ce-finish ce-bench ce-bench-four-state ce-equivalence ce-equivalence-selftest ce-skew-placed \
   ce-skew ce-vt-share ce-idle-power ce-banned-cells ce-spare-cells ce-scan-shift ce-reset-x ce-changes \
   ce-spare-estimate ce-checks
 
@@ -108,9 +108,16 @@ ce-bench-four-state: $(CE_RTL_LIST)
 ce-reset-x: $(CE_RTL_LIST)
 	@$(MAKE) --no-print-directory bench-reset-x TB_RTL_LIST=$(CE_RTL_LIST) TB_SRC=$(CE_SRC)/tb TB_DIR=$(CE_DIR)/tb
 
-# the ECO netlist against the patched RTL, with the hints of its synthesis
+# the ECO netlist against the patched RTL in two proofs: the patched synthesis against the RTL, with
+# its hints, and the ECO netlist against that synthesis (the proof in one step, with the hints of a
+# synthesis whose registers the routed base does not follow, ended without an answer)
 ce-equivalence: $(CE_DIR)/final.odb $(CE_DIR)/synth/grosseto_tlb.v
-	@$(MAKE) --no-print-directory -o $(CE_DIR)/synth/grosseto_tlb.v equivalence FLOW_DIR=$(CE_DIR) \
+	@$(MAKE) --no-print-directory -o $(CE_DIR)/synth/grosseto_tlb.v equivalence-by-synthesis FLOW_DIR=$(CE_DIR) \
+	  RTL_LIST=$(CE_RTL_LIST) EQ_NETLIST=$(CE_DIR)/final.v EQ_DIR=build/eq_compact_eco
+
+# the second proof fails on a copy of the ECO netlist with one gate changed
+ce-equivalence-selftest: $(CE_DIR)/final.odb $(CE_DIR)/synth/grosseto_tlb.v
+	@$(MAKE) --no-print-directory -o $(CE_DIR)/synth/grosseto_tlb.v equivalence-by-synthesis-selftest FLOW_DIR=$(CE_DIR) \
 	  RTL_LIST=$(CE_RTL_LIST) EQ_NETLIST=$(CE_DIR)/final.v EQ_DIR=build/eq_compact_eco
 
 ce-skew: $(CE_DIR)/final.odb

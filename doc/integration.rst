@@ -201,7 +201,7 @@ Each model is written in a timer session that has its one corner loaded, since w
 
 The block's derates (5% on cells and nets, 10% on the SRAM cells) are part of the setup and hold checks on the inputs and of the minimum period of ``clk``. The clock-to-output and clock tree arcs are written without them, and the top's own derates apply to those. The minimum period of ``clk`` also counts the block's setup uncertainty of 26 ps, while the port arcs carry none.
 
-A top that times the block flat, with the block's netlist and SPEF read beside its own, sees the block's clock tree driven by its own clock net, not by an ideal edge. Hold inside the block can then read a few picoseconds worse than in the block's own sign-off. The block's sign-off hold slack, +9.9 ps for the frozen block, +10.1 ps for the ECO database, +9.2 ps for the speed grade and +9.5 ps for the compact derivative (the release runs; see Grosseto-TLB, Targets and results), is the room for that; flat timing at the top has not been run here.
+A top that times the block flat, with the block's netlist and SPEF read beside its own, sees the block's clock tree driven by its own clock net, not by an ideal edge. Hold inside the block can then read a few picoseconds worse than in the block's own sign-off. The block's sign-off hold slack with the repaired RTL, +8.5 ps for the frozen block, +8.3 ps for the ECO database, +9.4 ps for the speed grade, +8.8 ps for the compact derivative and +4.5 ps (at FF) for the derivative's ECO database (runs r57, r54, r55, r58 and r61; see Grosseto-TLB, Targets and results), is the room for that. The derivative's ECO database has less room than the 4 to 6 ps by which flat timing has been seen to read hold worse inside a block, so a top that holds it must time it flat. Flat timing at the top has not been run here.
 
 The models leave out:
 
@@ -415,7 +415,7 @@ Seventy-five groups stand on an 18 um grid over the standard-cell rows, two besi
 The compact derivative's ECO database
 -------------------------------------
 
-The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 57.2 ps at SS and 53.3 ps at FF on the database with the repaired RTL. The views were built and pass the views check (SS model minimum period 863.6 ps against 869 ps), but that database failed sign-off's equivalence checks on two registers clocked from the wrong enable (r60), so it must not be used, and no ECO database of the derivative is released (README, Status).
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 56.8 ps at SS and 53.5 ps at FF on the database with the repaired RTL (r61's). Its views pass the views check (SS model minimum period 863.6 ps against 869 ps). It is not yet released (README, Status).
 
 The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
 

@@ -55,3 +55,4 @@ r57,9e4eb54,56,frozen block: r53 repeated (SIGNOFF PASS),74951,97042,14068,306.9
 r58,e83b99b on the kit update in the compact outline,56,compact derivative: constraints read again after the balance rounds and whole sign-off run (SIGNOFF PASS; own skew 56.9 ps),75747,105096,14813,284.69 x 189.81,0.731,9.9,37.0,0.0,8.8,0,0,r53_repair_layouts.rst
 r59,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO on r58's database: whole sign-off run stopped (frozen: its exception list),77542,110859,15347,284.69 x 189.81,not run,10.8,not run,not run,not run,0,not run,r53_repair_layouts.rst
 r60,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO: whole sign-off run (SIGNOFF FAIL: equiv and rtl on two registers clocked from the wrong gate),77542,110859,15347,284.69 x 189.81,not run,10.8,35.1,0.0,3.3,0,0,r53_repair_layouts.rst
+r61,a1d262b with eco/compact/rtl.patch,56,compact derivative's ECO: gates chosen by their enable's values and whole sign-off run (SIGNOFF PASS),77542,110744,15335,284.69 x 189.81,not run,10.7,42.9,0.0,4.5,0,0,r61_compact_eco.rst

@@ -32,16 +32,18 @@ views-eco:
 	@test -s $(ECO_DIR)/final.odb || { echo "views-eco: no ECO database $(ECO_DIR)/final.odb"; exit 1; }
 	@$(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb views VIEWS_SOURCE=$(ECO_DIR) VIEWS_NAME=eco VIEWS_RC_RULES=$(ECO_RC_RULES)
 
-# layout, netlist and parasitics
-$(VIEWS_BASE).gds: $(VIEWS_SOURCE)/final.odb
+# layout, netlist and parasitics. Each also depends on the database's own files, which no rule makes,
+# because a caller that passes -o with final.odb (so that an inner make does not build the database
+# again) would otherwise leave every view as it was after the database changed.
+$(VIEWS_BASE).gds: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $(VIEWS_SOURCE)/final.gds $@
 
-$(VIEWS_BASE).v: $(VIEWS_SOURCE)/final.odb
+$(VIEWS_BASE).v: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.v
 	@mkdir -p $(@D)
 	cp $(VIEWS_SOURCE)/final.v $@
 
-$(VIEWS_BASE).lef $(VIEWS_BASE).spef &: $(VIEWS_SOURCE)/final.odb $(VIEWS_RC_RULES) flow/views_layout.tcl
+$(VIEWS_BASE).lef $(VIEWS_BASE).spef &: $(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.def $(VIEWS_RC_RULES) flow/views_layout.tcl
 	$(call views_session,flow/views_layout.tcl,layout,VIEWS_RC_RULES=$(VIEWS_RC_RULES))
 
 # Timing models are written from the functional constraints without input drivers,

@@ -20,7 +20,7 @@ Clocks
      - 10 ns (100 MHz)
      - Register ring clock, asynchronous to ``clk``. No phase or frequency relation to ``clk`` is assumed. The pin is on the west edge.
 
-In scan shift both clocks run at 10 ns. Both clocks must run while their resets are low, because every reset in the block is synchronous. The block's clock insertion delay is carried in its timing model, and every port budget below counts from the mean clock arrival at the block's registers.
+In scan shift both clocks run at 10 ns. The two clocks are asynchronous and each chain shifts on one of them (chain 31 on ``ring_clk``); the block's timing simulation of the shift runs ``ring_clk`` a quarter period behind ``clk``. In phase, ring-domain flops change the functional data pins of some core flops inside their timing-check window; the scan enable leaves those pins unselected, but a tester's simulation with the kit's cell models reports the violations. Both clocks must run while their resets are low, because every reset in the block is synchronous. The block's clock insertion delay is carried in its timing model, and every port budget below counts from the mean clock arrival at the block's registers.
 
 Resets
 ------
@@ -415,7 +415,7 @@ Seventy-five groups stand on an 18 um grid over the standard-cell rows, two besi
 The compact derivative's ECO database
 -------------------------------------
 
-The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 56.8 ps at SS and 53.5 ps at FF on the database with the repaired RTL (r61's). Its views pass the views check (SS model minimum period 863.6 ps against 869 ps). It is not yet released (README, Status).
+The ECO database (``grosseto_tlb_compact_eco``) is the compact derivative with the held response port change of Grosseto-TLB interface (Held response port), made by an all-layer ECO on the derivative's routed database. Its ports, pin shapes, pin order, outline, macros, grid and clock root are the derivative's, and no cell of the derivative moves. Its views are built with ``make ce-views`` into ``build/views/compact_eco``, in the same form as the others, and a top that holds the derivative takes them in place of the derivative's. Its clock tree is the derivative's with new leaf buffers, copies of four leaf drivers, branches from the response gate that reach the new registers beyond that gate's tree, and one more leaf balance round; core clock skew is 56.8 ps at SS and 53.5 ps at FF on the database with the repaired RTL (r61's). Its views pass the views check, with an SS model minimum period of 868.997 ps against 869 ps (release 1.3, r66), which leaves the top no room on that figure; the timer's own minimum period on the same database and constraints is 852.9 ps with port paths, and where the model's figure comes from was not found. It is released in release 1.3 (a066c70).
 
 The top and the L1 TLB crossbar must keep to these rules of the interface, which the block does not enforce:
 

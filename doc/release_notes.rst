@@ -3,6 +3,61 @@ Grosseto-TLB release notes
 
 A release is a commit at which ``make release``, run from a clean checkout, rebuilt every configuration that the release holds to GDS and gave **SIGNOFF PASS** under the release bars (``signoff run --release``) on each. Under those bars every figure of a run must lie within 2% of the committed record in ``runs/signoff.csv``, and nothing may be open in ``signoff/pending``.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit a066c70. ``make release`` from a fresh clone at that commit (runs r62 to r66, ``runs/r62_release_1_3.rst``) took 178 minutes at 8 threads. It rebuilt all five databases to GDS and gave SIGNOFF PASS under the release bars for each of them, with every own check, the views check and the timing simulation (26 of 26 runs at SS and FF) passing on all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - Checks passed
+     - Record matched
+     - Longest tool session (constraint audit)
+   * - Frozen block
+     - r62
+     - 28
+     - r57, 42 of 42 figures
+     - 26.1 of 120 min
+   * - ECO database at the kit update
+     - r63
+     - 29
+     - r54, 42 of 42 figures
+     - 30.0 of 180 min
+   * - 1.25 GHz speed grade
+     - r64
+     - 29
+     - r55, 42 of 42 figures
+     - 28.0 of 180 min
+   * - Compact derivative
+     - r65
+     - 29
+     - r58, 42 of 42 figures
+     - 23.6 of 180 min
+   * - Compact derivative's ECO database (``signoff/grosseto_tlb_compact_eco.toml``)
+     - r66
+     - 29
+     - r61, 62 of 62 figures
+     - 22.7 of 180 min
+
+The sign-off command's ``lock`` check was not applicable in these runs, because the clone stood where no locked files are found beside it; ``signoff lock`` at a066c70 in the project's checkout passed. The largest run held 30.1 GiB and the runs and the work beside them together 32.7 GiB, so the five runs went one at a time, each as soon as its database was built and the run before it had ended. The five databases took 26 minutes, the whole runs 187 minutes from the first database's end to the last run's end, and the work beside them ended 47 minutes before the last run.
+
+The release carries the repaired RTL (9e4eb54; Grosseto-TLB design review, R31 to R34), with a test of each fault in ``tb/tlb_tests_added.svh``, and the locked testbench that counts hit latency from acceptance (7 cycles on every configuration). Every configuration was laid out again from synthesis. The compact derivative's tree stage clones small clock gates whose registers lie far apart and its leaves take a third balance round, and its post-route stage reads the constraints again after the balance rounds. The compact derivative's ECO database is new in this release: the held response port of Grosseto-TLB interface (Held response port), made as an all-layer ECO on the derivative's final database, with 5,819 instances added, 171 removed and none of the derivative's moved or resized, and no spare cell used. Its own equivalence check proves it in two steps through the patched synthesis (``tools/README.rst``). The scan shift of the timing simulation runs the ring clock a quarter period behind the core clock (Grosseto-TLB testbench, Scan shift check).
+
+Release 1.3 leaves these items to the top:
+
+- The timing is an estimate to the extent that the SRAM views are typical only.
+- Clock skew at SS has 16.0 ps of room in the frozen block, 13.0 ps in the ECO database, 10.6 ps in the speed grade, 3.1 ps in the compact derivative and 3.2 ps in its ECO database.
+- Hold has +8.3 to +9.4 ps on the first four and +4.5 ps at FF on the derivative's ECO database, which is the room for a top that times the block flat; for the ECO database it is less than flat timing has been seen to take (Grosseto-TLB integration, What the timing models contain).
+- The derivative's ECO database's SS timing model gives a minimum period of 868.997 ps, 0.003 ps under 869 ps, while the timer's own minimum period on the same database is 852.9 ps with port paths; the cause of the difference was not found.
+- DRC ran on the windows that the sign-off command samples, and flat top-level timing has not been run.
+- The miss answer time of Grosseto-TLB interface (Response ports) is checked by the bench's sustained miss loads and not derived for every traffic; with fills off, a stream of joins to one page can hold the response search on its walker.
+- In release 1.2 the port strips of the frozen block, the ECO database and the speed grade held no port logic, because scan replacement had emptied their port groups; the flow that builds those three is unchanged, and release 1.3 did not look at their strips again.
+
+``signoff/pending`` is empty.
+
 Release 1.2
 -----------
 
@@ -63,7 +118,7 @@ Faults found after release 1.2, in every one of its databases (Grosseto-TLB desi
 - With ``rst_n`` and ``ring_rst_n`` asserted together, the ports could open before the ring left its reset, with the configuration from before it.
 - ``reqP_ready``, ``cmd_ready`` and ``axi_rready`` were still high in the first cycle of the internal core reset.
 
-The repaired RTL is 9e4eb54. Release 1.3, which is to hold all five configurations with that RTL, has not been made.
+The repaired RTL is 9e4eb54, released in release 1.3.
 
 Release 1.1
 -----------

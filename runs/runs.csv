@@ -56,3 +56,8 @@ r58,e83b99b on the kit update in the compact outline,56,compact derivative: cons
 r59,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO on r58's database: whole sign-off run stopped (frozen: its exception list),77542,110859,15347,284.69 x 189.81,not run,10.8,not run,not run,not run,0,not run,r53_repair_layouts.rst
 r60,e83b99b with eco/compact/rtl.patch,56,compact derivative's ECO: whole sign-off run (SIGNOFF FAIL: equiv and rtl on two registers clocked from the wrong gate),77542,110859,15347,284.69 x 189.81,not run,10.8,35.1,0.0,3.3,0,0,r53_repair_layouts.rst
 r61,a1d262b with eco/compact/rtl.patch,56,compact derivative's ECO: gates chosen by their enable's values and whole sign-off run (SIGNOFF PASS),77542,110744,15335,284.69 x 189.81,not run,10.7,42.9,0.0,4.5,0,0,r61_compact_eco.rst
+r62,a066c70 (release 1.3),56,frozen block: make release on a fresh clone (SIGNOFF PASS under the release bars),74951,97000,14068,306.99 x 204.66,not run,13.0,35.5,0.0,8.5,0,0,r62_release_1_3.rst
+r63,a066c70 (release 1.3) on the kit update,56,ECO database: make release (SIGNOFF PASS under the release bars),74951,100299,14568,306.99 x 204.66,not run,13.1,33.3,0.0,8.3,0,0,r62_release_1_3.rst
+r64,a066c70 (release 1.3) on the kit update at 800 ps,56,speed grade: make release (SIGNOFF PASS under the release bars),73406,103688,14794,306.99 x 204.66,not run,21.1,40.0,0.0,9.4,0,0,r62_release_1_3.rst
+r65,a066c70 (release 1.3) on the kit update in the compact outline,56,compact derivative: make release (SIGNOFF PASS under the release bars),75747,105096,14813,284.69 x 189.81,not run,9.9,37.0,0.0,8.8,0,0,r62_release_1_3.rst
+r66,a066c70 (release 1.3) with eco/compact/rtl.patch,56,compact derivative's ECO: make release (SIGNOFF PASS under the release bars),77542,110744,15335,284.69 x 189.81,not run,10.7,42.9,0.0,4.5,0,0,r62_release_1_3.rst

@@ -705,6 +705,6 @@ The requester limit L = 24 of the interface keeps a held port to 24 walkers and 
 ECO on the derivative's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change is made on the derivative's final database, whose RTL, bench and scripts stay as released. The patched RTL is synthesized with the derivative's settings, and the patch is the logic of that netlist that the routed layout lacks. Registers, ports and macros keep their names through synthesis and layout, gates and nets do not, so both netlists are simulated from the same random values on those names, with each register array drawn at its own density so that wide selects also meet their rare cases (``scripts/eco_cones.py``). A register of the new netlist whose next state or clock enable differs, or that depends on a new register or one of the changed modules where the layout's does not, is changed. Its fan-in cone is copied down to the first nets whose values the layout already has. A new register whose enable has no clock gate in the layout holds its value through a mux instead, so that no new gate adds a branch to a tree with 2.8 ps of skew room. The equivalence checks prove the result.
+The change is made on the derivative's final database, whose RTL, bench and scripts stay as released. The patched RTL is synthesized with the derivative's settings, and the patch is the logic of that netlist that the routed layout lacks. Registers, ports and macros keep their names through synthesis and layout, gates and nets do not, so both netlists are simulated from the same random values on those names, with each register array drawn at its own density so that wide selects also meet their rare cases (``scripts/eco_cones.py``). A register of the new netlist whose next state or clock enable differs, or that depends on a new register or one of the changed modules where the layout's does not, is changed. Its fan-in cone is copied down to the first nets whose values the layout already has. A new register whose enable has no clock gate in the layout holds its value through a mux instead, so that no new gate adds a branch to a tree with about 3 ps of skew room (3.1 ps at SS on the derivative with the repaired RTL). The equivalence checks prove the result.
 
-Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. A leaf buffer behind one of the base layout's small balance buffers is taken as the twin only when its gate offers no other, because a new leaf on such a net slowed it by 70 ps and more. Where more than three new leaf buffers would share one input net, as on the miss gate's tree, whose nets all carry over 20 loads, they hang instead on a copy of that net's driver, fed from the driver's input and placed among them, so that the base registers under the net keep their load (eleven new buffers on one such net had slowed its registers by 15 ps). The patch generator names the gate by its enable, compared by the simulated values of the enable nets as well as by their sources, and lists every layout gate with that enable and parent, because synthesis splits a wide enable over several gates and the tree step clones small gates by place; the new leaf is chosen among the leaves of all of them. A gate that the tree builder left without buffers clocks its registers straight, and a new register of its enable joins the nearest such gate straight (with the repaired RTL, the walk engine's ``s1_vpn[17]`` and ``s2_vpn[17]``, 9.8 and 12.9 um from their gates). Those two are new because the derivative's synthesis had merged them into equal registers (``s1_vpn[17]`` into the walk cache's ``probe_key_prefix[8]``), while the patched synthesis keeps them and merges ``s1_vpn[10]`` and ``s2_vpn[10]`` instead, which the layout keeps; the generator adds them and does not reuse the layout's equal registers, so the ECO database holds both pairs. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. With the repaired RTL the response gate gets five chains, and 355 registers hang on 69 new leaf buffers, fed by four copies of twins' drivers where needed. Last, the routed change gets one leaf balance round of its own, as the base layout's rounds, with the leaves held within 45 ps of its latest leaf rather than 50, because the change's wires move some base leaves later by up to 5 ps and the base layout's repair after its last round had left a few leaves below its window. The own skew check then gives 57.2 ps at SS and 53.3 ps at FF, so the ECO database has 2.8 ps of skew room (``runs/r53_repair_layouts.rst``). The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.
+Whether the change fits the spare cells was estimated first, from the patch list against the spares within 30 um of the registers that it changes (``make ce-spare-estimate``): it needs 305 new registers against 55 spare flops in reach and 101 in all, and 263 OAI22, 233 AO22 and 144 AOI211 cells, of which the spares hold none. So it is an all-layer ECO, and every spare stays in place and unused. The new cells take free sites near their logic, with every cell of the derivative locked in place, and the cells that the change leaves without loads are removed: 302 gates, and 13 clock buffers and fine gates whose registers moved to mux-held enables. Each new or moved register hangs on a new leaf buffer placed among its registers and fed from the input net of an existing leaf buffer of its gate, so no leaf of the base tree takes more load. A leaf buffer behind one of the base layout's small balance buffers is taken as the twin only when its gate offers no other, because a new leaf on such a net slowed it by 70 ps and more. Where more than three new leaf buffers would share one input net, as on the miss gate's tree, whose nets all carry over 20 loads, they hang instead on a copy of that net's driver, fed from the driver's input and placed among them, so that the base registers under the net keep their load (eleven new buffers on one such net had slowed its registers by 15 ps). The patch generator names the gate by its enable, compared by the simulated values of the enable nets as well as by their sources, and lists every layout gate with that enable and parent, because synthesis splits a wide enable over several gates and the tree step clones small gates by place; the new leaf is chosen among the leaves of all of them. A gate that the tree builder left without buffers clocks its registers straight, and a new register of its enable joins the nearest such gate straight (with the repaired RTL, the walk engine's ``s1_vpn[17]`` and ``s2_vpn[17]``, 9.8 and 12.9 um from their gates). Those two are new because the derivative's synthesis had merged them into equal registers (``s1_vpn[17]`` into the walk cache's ``probe_key_prefix[8]``), while the patched synthesis keeps them and merges ``s1_vpn[10]`` and ``s2_vpn[10]`` instead, which the layout keeps; the generator adds them and does not reuse the layout's equal registers, so the ECO database holds both pairs. The new registers of the response gate's parks lie 100 um and more beyond that gate's tree, and a new leaf fed from a base net that far comes late by the wire alone: ASAP7's clock layers are resistive enough that 218 um cost 77 ps even behind a BUFx16f, and the own skew check gave 119.6 ps at SS (r50). So a new leaf that comes after the base layout's latest register and lies more than 20 um from the driver of its input net gets a clock branch of its own from its gate, as a clock tree builder would build it: one BUFx4 beside the gate, the only load that the branch adds to the base tree (0.53 fF), and from it a chain of BUFx4 ending in a BUFx12f for each group of such leaves within 30 um, spaced evenly from the gate to the leaves so that each wire is short. A chain starts as deep as the base tree above the leaf's old input net and then takes the depth that its own measured delay a buffer gives, for its leaves' registers to arrive in the middle of the base layout's range. A late leaf nearer than 20 um moves to the input of the earliest leaf buffer of the same gate within 15 um. With the repaired RTL the response gate gets five chains, and 355 registers hang on 69 new leaf buffers, fed by four copies of twins' drivers where needed. Last, the routed change gets one leaf balance round of its own, as the base layout's rounds, with the leaves held within 45 ps of its latest leaf rather than 50, because the change's wires move some base leaves later by up to 5 ps and the base layout's repair after its last round had left a few leaves below its window. The own skew check then gives 56.8 ps at SS and 53.5 ps at FF, so the ECO database has 3.2 ps of skew room (r61, ``runs/r61_compact_eco.rst``). The new registers join the scan chains ahead of their nearest scan registers. Repair sizes the new logic and adds buffers, with every cell of the derivative held, and the router locks them too, since it would otherwise move neighbours of the wires that it draws.
